@@ -1,0 +1,316 @@
+Deneb-DPD interface
+===================
+
+This document gives what is seen at the ports and registers of
+``deneb_dpd``, fully enough to verify the block from. Word formats and the
+numerics are in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - port
+     - dir
+     - clock
+     - description
+   * - W
+     - ``fb_clk``
+     - in
+     -
+     - forwarded DDR feedback clock, 491.52 MHz
+   * - W
+     - ``fb_lane[6:0]``, ``fb_frame``
+     - in
+     - fb_clk, both edges
+     - 983.04 Mb/s, valid 250 ps before and after each edge at the pins
+   * - W
+     - ``fb_rst_n``
+     - in
+     - async
+     - feedback-domain reset, active low
+   * - N
+     - ``clk_tx``
+     - in
+     -
+     - actuator sample clock, 245.76 MHz
+   * - N
+     - ``tx_rst_n``
+     - in
+     - async
+     - actuator-domain reset, active low
+   * - N
+     - ``tx_ref_data[63:0]``, ``tx_ref_valid``
+     - in
+     - clk_tx
+     - reference samples, band 0 in [31:0], band 1 in [63:32]; input delay
+       1.8 ns
+   * - N
+     - ``tx_coef_data[31:0]``, ``tx_coef_addr[5:0]``, ``tx_coef_strobe``,
+       ``tx_coef_swap``
+     - out
+     - clk_tx
+     - coefficient write port, ``{i[15:0], q[15:0]}``; addr[5] band,
+       addr[4:0] term; output delay 1.6 ns
+   * - S
+     - ``clk_core``
+     - in
+     -
+     - main clock, 900 MHz
+   * - S
+     - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low
+   * - S
+     - ``pclk``, ``presetn``
+     - in
+     -
+     - APB clock, 100 MHz, and its reset, active low
+   * - S
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB3 requester side; input delay 5.0 ns
+   * - S
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - out
+     - pclk
+     - APB3 completer side and interrupt (active high, level); output delay
+       5.0 ns
+   * - S
+     - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``
+     - in
+     - scan_clk
+     - scan controls, low in functional mode
+   * - S
+     - ``scan_out[19:0]``
+     - out
+     - scan_clk
+     - chain outputs, low in the RTL until stitched
+
+All outputs are registered in their clock's domain. ``apb_prdata`` is zero
+whenever ``apb_pready`` is low or the access is a write.
+
+Actuator port
+-------------
+
+After an iteration's update, the block writes 40 coefficients and one swap,
+each in its own clk_tx cycle: band 0 terms 0 to 19 (addr 0 to 19), band 1
+terms 0 to 19 (addr 32 to 51), each with ``tx_coef_strobe`` high for one cycle,
+then ``tx_coef_swap`` high for one cycle with the strobe low. Cycles with
+neither strobe nor swap may fall between them. ``tx_coef_data`` and
+``tx_coef_addr`` are zero when the strobe is low. The actuator is expected to
+write the coefficients into its inactive bank and to exchange banks at the
+swap. While clk_tx or clk_core is in reset, neither strobe nor swap is
+asserted. A write sequence that tx_rst_n or rst_core_n interrupts is not
+resumed, and no swap follows it.
+
+APB transfers
+-------------
+
+APB3 with wait states. ``apb_pready`` is low in the setup phase and while the
+APB logic is in reset. An access is accepted only once presetn's internal
+reset has released (four pclk edges after presetn rises); a setup phase that
+falls before then is held and completes after the release. Registers in the
+pclk domain complete in the first access cycle. Accesses that need clk_core
+(marked "core" below) take about 8 to 12 pclk cycles and end with
+``apb_pslverr`` high, with no effect, if clk_core is in reset. An access to an
+address that maps nothing reads zero and ends with ``apb_pslverr`` high; a
+write to a read-only register is ignored and ends with ``apb_pslverr`` high.
+
+Registers
+---------
+
+Byte addresses, 32-bit registers, reset values in hexadecimal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 4450_4401
+     - block identifier
+   * - 0x004
+     - CTRL
+     - WO, core
+     - 0
+     - [0] start, [1] stop, [2] store_write, [3] store_in_step; each bit
+       written 1 issues that command once; reads 0
+   * - 0x008
+     - STATUS
+     - RO, core
+     - 0
+     - [0] busy, [1] in_step, [2] delay_valid, [3] write_pending,
+       [7:4] phase (0 idle, 1 wait_swap, 2 settle, 3 search, 4 capture,
+       5 fold, 6 solve, 7 write), [23:8] iterations done since start
+   * - 0x00C
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] done (an iteration ended, with or without a write),
+       [1] abandoned (an iteration ended without a write)
+   * - 0x010
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [1:0] enables for IRQ_STATUS; irq = OR of enabled status bits
+   * - 0x014
+     - ROWS
+     - RW
+     - 0000_0200
+     - [9:0] rows a band (64 to 512); a write outside that range is
+       clamped and sets FLAGS.rows_clamped; bit 0 is forced to 0
+   * - 0x018
+     - LAMBDA
+     - RW
+     - 0000_0400
+     - [15:0] sqrt(lambda), unsigned Q1.15; a write below 64 is clamped to 64
+       and sets FLAGS.lambda_clamped
+   * - 0x01C
+     - MU
+     - RW
+     - 0000_4000
+     - [15:0] step size mu, unsigned Q1.15
+   * - 0x020
+     - GAIN0
+     - RW
+     - 4000_0000
+     - band 0 gain, [31:16] i, [15:0] q, signed, LSB 2^-14
+   * - 0x024
+     - GAIN1
+     - RW
+     - 4000_0000
+     - band 1 gain, as GAIN0
+   * - 0x028
+     - SETTLE
+     - RW
+     - 0000_0100
+     - [15:0] core cycles between the swap and the capture
+   * - 0x02C
+     - ITERATIONS
+     - RW
+     - 0000_0001
+     - [7:0] iterations a start runs; 0 runs until CTRL.stop
+   * - 0x030
+     - OPTIONS
+     - RW
+     - 0
+     - [0] reuse_delay: skip the search while the delay is valid
+   * - 0x040
+     - DELAY
+     - RO, core
+     - 0
+     - [3:0] delay d found by the last search, [8] valid
+   * - 0x044
+     - RESID0
+     - RO, core
+     - 0
+     - residual energy of band 0 in the last fold
+   * - 0x048
+     - RESID1
+     - RO, core
+     - 0
+     - residual energy of band 1
+   * - 0x04C
+     - FOLD_CYCLES
+     - RO, core
+     - 0
+     - [23:0] core cycles from the first data row entering the array to the
+       last data row leaving it, in the last fold
+   * - 0x050
+     - FLAGS
+     - RW1C, core
+     - 0
+     - sticky: [0] lambda_clamped, [1] rows_clamped, [2] zero_diag_0,
+       [3] zero_diag_1, [4] capture_abandoned, [5] ref_gap, [6] align_range,
+       [7] stream_fault, [8] write_abandoned, [9] store_busy,
+       [10] resid_busy, [11] start_refused
+   * - 0x060
+     - RESID_ADDR
+     - RW, core
+     - 0
+     - [9:0] residual index 2n + b; increments after each RESID_DATA read,
+       wrapping from 1023 to 0
+   * - 0x064
+     - RESID_DATA
+     - RO, core
+     - 0
+     - residual at RESID_ADDR, ``{e_i[17:2], e_q[17:2]}``
+   * - 0x100 to 0x14C
+     - COEF0[0..19]
+     - RW, core
+     - identity
+     - band 0 term t at 0x100 + 4t, ``{i[15:0], q[15:0]}``, current set
+   * - 0x180 to 0x1CC
+     - COEF1[0..19]
+     - RW, core
+     - identity
+     - band 1 term t at 0x180 + 4t
+
+Configuration registers (ROWS to OPTIONS) are held in pclk and copied to
+clk_core staging registers after each write and after each end of
+rst_core_n. A CTRL write is not passed to clk_core until every earlier
+configuration write has arrived there. The clk_core shadows load from the
+staging registers only when an iteration starts, so a write during an
+iteration takes effect at the next one. presetn alone returns the pclk copies
+to their reset values, but leaves the staging registers, the shadows and a
+running iteration untouched; the copies are not sent again until the next
+write.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - CTRL.start while busy
+     - ignored, sets FLAGS.start_refused
+   * - CTRL.start while the store is out of step
+     - ignored, sets FLAGS.start_refused
+   * - CTRL.stop
+     - the running iteration finishes (write and swap included) and no
+       further iteration starts; ignored when idle
+   * - CTRL.store_write while busy or while a write is pending
+     - ignored, sets FLAGS.store_busy
+   * - COEF write while busy or while a write is pending
+     - ignored, ``apb_pslverr`` high, sets FLAGS.store_busy
+   * - COEF write while idle
+     - writes the current set; the store stays out of step until
+       CTRL.store_in_step or CTRL.store_write
+   * - COEF read
+     - the current set, at any time; a swap that is confirmed in the same
+       cycle is seen by the next read
+   * - RESID_DATA read while busy
+     - reads zero, ``apb_pslverr`` high, sets FLAGS.resid_busy, and
+       RESID_ADDR does not move
+   * - configuration write during an iteration
+     - reaches the staging registers; the running iteration keeps its
+       shadows
+   * - FLAGS bit set by the core in the cycle that software clears it
+     - the bit stays set
+   * - rst_core_n during a coefficient write
+     - no further strobe or swap; the store is the identity and out of step
+   * - tx_rst_n during a coefficient write or before its swap is confirmed
+     - write abandoned, FLAGS.write_abandoned, store out of step; the pending
+       set is dropped
+   * - fb_rst_n or tx_rst_n during a search or capture
+     - capture abandoned, FLAGS.capture_abandoned, the delay is invalid;
+       the iteration ends without a write and raises IRQ_STATUS.abandoned
+   * - presetn during an iteration
+     - the iteration runs on; IRQ_STATUS is cleared, and the done of an
+       iteration that ends during the APB reset is lost
+   * - tx_ref_valid low in a captured reference word
+     - FLAGS.ref_gap and FLAGS.capture_abandoned; the iteration ends
+       without a write

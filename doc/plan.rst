@@ -1,0 +1,414 @@
+Deneb-DPD specification
+=======================
+
+Deneb-DPD refits the coefficients of one transmit chain's dual-band
+predistortion actuator. It captures the actuator's input (the reference) and
+the observation receiver's output (the feedback), forms an error and a row of
+20 basis terms for every feedback sample and band, folds the rows into one R
+factor per band by complex Givens rotations, solves the damped Gauss-Newton
+step by back-substitution and writes the updated coefficients to the actuator.
+The block is flat, in ASAP7, at 900 MHz, with about 51,000 standard cells and
+nine SRAM macros. The chip carries eight copies, one per transmit chain.
+
+Ports and registers are specified in the interface document
+(``doc/interface.rst``). This document gives the function, the numerics, the
+clocking and reset rules, and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module, instance
+     - clock
+     - function
+   * - capture controller
+     - ``dpd_capture`` (``u_capture``) with ``dpd_fb_rx`` (``u_fb_rx``) and
+       ``dpd_ref_rx`` (``u_ref_rx``)
+     - fb_clk, clk_tx, clk_core
+     - DDR capture, frame alignment, deserializing, asynchronous FIFOs into
+       clk_core, arrival counts, search and window captures into the SRAMs
+   * - error and basis unit
+     - ``dpd_err_basis`` (``u_err_basis``)
+     - clk_core
+     - delay search, error, 20 basis terms per band, residual writes, rows to
+       the array
+   * - Givens QR array
+     - ``dpd_qr_array`` (``u_qr``) with ``dpd_qr_boundary`` (``u_boundary``)
+       and ``ROT_CELLS`` x ``dpd_qr_rotate`` (``u_rotate_0``, ``u_rotate_1``)
+     - clk_core
+     - row scheduler, boundary cell, internal rotation cells, damping rows,
+       R-RAM access
+   * - back-substitution unit
+     - ``dpd_back_sub`` (``u_back_sub``) with ``dpd_coef_tx`` (``u_coef_tx``)
+     - clk_core, clk_tx
+     - solve R d = z per band, coefficient update and store, writes to the
+       actuator port, bank swap
+   * - registers and sequencer
+     - ``dpd_apb_regs`` (``u_apb``), ``dpd_sequencer`` (``u_seq``)
+     - pclk, clk_core
+     - APB3 registers, shadows, status, interrupt; iteration sequencing
+
+``ROT_CELLS`` is the number of internal rotation cells, 1 or 2. It is 2 in
+this design (see the size record in ``runs/``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - source
+   * - clk_core
+     - 900 MHz
+     - 1111.1 ps
+     - chip PLL, south edge
+   * - fb_clk
+     - 491.52 MHz, both edges used
+     - 2034.5 ps
+     - forwarded with the feedback lanes, west edge
+   * - clk_tx
+     - 245.76 MHz
+     - 4069.0 ps
+     - actuator sample clock, north edge
+   * - pclk
+     - 100 MHz
+     - 10000 ps
+     - APB clock, south edge
+   * - scan_clk
+     - 100 MHz
+     - 10000 ps
+     - shift mode only, on all four clock ports
+
+All four functional clocks are asynchronous to each other. Every clock runs
+while any reset is asserted.
+
+Resets
+------
+
+Each domain has its own active-low reset input. It is asserted
+asynchronously and released through ``dpd_reset_sync`` in its own clock. The
+synchronizer's output passes through two more plain flops in the same clock
+before any functional logic sees it, so both assertion and release of the
+internal reset are synchronous to the receiving clock. Functional flops use the
+internal reset synchronously. The internal reset therefore asserts 2 to 3
+cycles after the input falls and releases 4 cycles after the input rises, in
+the receiving clock.
+
+Each domain's reset is also synchronized, by the same structure, into every
+partner domain with which it shares a FIFO or handshake, and clears the near
+side of that crossing there. A crossing is therefore reset as a whole when
+either side is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - own clock
+     - partner clocks
+     - what it clears
+     - minimum length
+   * - ``rst_core_n``
+     - clk_core
+     - fb_clk, clk_tx, pclk
+     - every clk_core register; the far sides of all five crossings; the
+       coefficient store returns to the identity and is marked out of step
+     - 40 ns
+   * - ``fb_rst_n``
+     - fb_clk
+     - clk_core
+     - the lane capture, frame alignment and write side of the feedback
+       FIFO; in clk_core the read side, and the arrival counts restart
+     - 10 ns
+   * - ``tx_rst_n``
+     - clk_tx
+     - clk_core
+     - reference receiver and coefficient port; in clk_core the read side
+       of the reference FIFO, the write side of the coefficient FIFO, the
+       counts restart, and the store is marked out of step
+     - 20 ns
+   * - ``presetn``
+     - pclk
+     - clk_core
+     - APB registers and the pclk side of both handshakes; the clk_core
+       shadows, the sequencer and a running iteration are not touched
+     - 40 ns
+
+The minimum length is four cycles of the slowest clock that the reset must
+reach (pclk for rst_core_n and presetn, clk_tx for tx_rst_n, fb_clk for
+fb_rst_n), rounded up. Four cycles cover the two asynchronous-clear stages, so
+a glitch-free pulse of that length is seen in every partner domain even if the
+partner's clock edge falls at the worst phase. A shorter pulse is outside the
+specification.
+
+What a partner sees:
+
+- rst_core_n alone: the APB side returns a pslverr for every access that
+  needs clk_core (coefficients, residual window, CTRL commands) until clk_core
+  leaves reset; plain pclk registers still read and write. No coefficient write
+  or swap leaves the clk_tx port while clk_core is in reset or after it, until
+  software loads the store or commands a full write.
+- fb_rst_n or tx_rst_n alone: a running search or capture is abandoned and
+  flagged (``FLAGS.capture_abandoned``), and the next iteration searches again
+  even if ``CTRL.reuse_delay`` is set.
+- tx_rst_n alone during a coefficient write: the write is abandoned and
+  flagged (``FLAGS.write_abandoned``), no swap is sent, and the store is marked
+  out of step whatever state the write had reached, because the core can't tell
+  whether the swap left the port.
+- presetn alone: apb_pready is low while the APB logic is in reset, and an
+  access whose phases straddle the release completes after it.
+
+Clock gates
+-----------
+
+``dpd_clock_gate`` wraps the kit's ICG cell, with its test enable on
+``scan_en``. There is one gate for each of ``u_err_basis``, ``u_qr`` and the
+solver of ``u_back_sub``, each enabled by a registered output of the
+sequencer. A gate is also forced on while its unit's reset or any partner
+reset is asserted. Crossing logic (FIFO sides, handshakes, reset
+synchronizers), the capture controller, the coefficient store and the
+sequencer are on the ungated clock, so a partner reset always sees clock
+edges.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - fb_clk
+     - clk_core
+     - feedback words, 57 bits (``{fault, word[55:0]}``), 122.88 M/s
+     - ``dpd_afifo``, 8 deep, Gray pointers
+   * - clk_tx
+     - clk_core
+     - reference words, 66 bits (``{fault, valid, data[63:0]}``), one every
+       clk_tx cycle
+     - ``dpd_afifo``, 8 deep
+   * - clk_core
+     - clk_tx
+     - coefficient writes, 40 bits (``{swap, addr[5:0], data[31:0]}``)
+     - ``dpd_afifo``, 8 deep
+   * - clk_tx
+     - clk_core
+     - swap sent
+     - toggle through ``dpd_sync``
+   * - pclk
+     - clk_core
+     - configuration words and commands
+     - values held during a toggle request, acknowledged by toggle
+   * - clk_core
+     - pclk
+     - status snapshot, read data, iteration done
+     - values held during a toggle request, acknowledged by toggle
+
+A FIFO writer that finds the FIFO full drops the word and sets the ``fault``
+bit of its next pushed word. The clk_core side pops both capture FIFOs in
+every cycle that they hold a word, in every state, so in operation they never
+fill.
+
+Feedback lanes
+--------------
+
+Seven data lanes (``fb_lane[6:0]``) and one frame lane (``fb_frame``) run at
+983.04 Mb/s, center-aligned to fb_clk, and are sampled on both edges. A sample
+period is 8 bit times (four fb_clk cycles). Bit time t (0 to 7) is sampled on a
+rising edge for even t and on a falling edge for odd t. Lane l carries word
+bit 8l + 7 - t in bit time t, most significant bit first. ``fb_frame`` is high
+in bit times 0 to 3 and low in 4 to 7.
+
+The 56-bit feedback word is ``{b1_i[13:0], b1_q[13:0], b0_i[13:0],
+b0_q[13:0]}`` (band 1 in bits 55 to 28). Each part is a signed 14-bit value,
+read as value / 2^13.
+
+``dpd_fb_rx`` holds the 16 capture flops (a rising-edge and a falling-edge flop
+for each lane), retimes the falling-edge bits into the rising-edge domain,
+finds the word boundary from the frame lane's rising transition, and pushes
+one word into the feedback FIFO for each sample period. It is locked after two
+good frame patterns in a row. A frame pattern that breaks when locked sets the
+``fault`` bit of that word and restarts alignment.
+
+Reference port
+--------------
+
+``tx_ref_data`` carries one sample of each band in every clk_tx cycle: band 0
+in bits 31 to 0 and band 1 in bits 63 to 32, each ``{i[15:0], q[15:0]}``,
+signed, read as value / 2^15. ``dpd_ref_rx`` registers the bus and
+``tx_ref_valid`` and pushes ``{fault, valid, data}`` in every clk_tx cycle,
+valid or not.
+
+Arrival counts and time alignment
+---------------------------------
+
+``dpd_capture`` counts the words that it pops from each FIFO: f for feedback
+words and r for reference words, both modulo 2^16. Both counts restart
+together, in one clk_core cycle, after a restart event: the end of any of
+rst_core_n, fb_rst_n or tx_rst_n, or a word with the fault bit set. A restart
+event also marks the delay invalid. Counts never restart for any other
+reason, and in particular not between iterations, so a delay found in one
+iteration stays valid for the next.
+
+Feedback word f is aligned with reference word 2f - d for a delay d of 0 to 15
+reference samples. The delay covers the loop delay from the actuator through
+the amplifier and receiver (up to 61 ns, 15 samples) less the phase between the
+two streams when the counts restarted.
+
+Delay search. The search opens at f0 = F + 16, where F is the feedback count
+when the search starts. The controller writes feedback words f0 to f0 + 63 into
+positions 0 to 63 of each band's feedback RAM and reference words 2f0 - 16 to
+2f0 + 127 into positions 0 to 143 of each band's reference RAM. The error and
+basis unit then forms, for each d from 0 to 15,
+
+   E(d) = sum over i = 0..63 and both bands of |e_I| + |e_Q|
+
+with e the error of feedback word f0 + i against reference position
+2i - d + 16, and takes the d of least E(d), the smaller d on a tie. The delay
+is then valid until the next restart event.
+
+Windows. A window capture opens at f1 = F + 16. It writes feedback words f1 to
+f1 + 511 into positions 0 to 511 of the feedback RAMs, reference words
+2f1 - D to 2f1 - D + 1023 into positions 0 to 1023 of the reference RAMs, and
+reference words 2f1 - D - 3 to 2f1 - D - 1 into the prologue registers
+(positions -3 to -1), one set per band. Row n of band b uses feedback position
+n and reference positions 2n - m for m = 0 to 3, so positions -3 to 1022 are
+used for every ROWS from 64 to 512. The model asserts this for every tap.
+
+A search or window is abandoned, and ``FLAGS.capture_abandoned`` set, when a
+restart event falls inside it, when tx_ref_valid is low in any reference word
+that it takes (prologue included, ``FLAGS.ref_gap``), or when the first
+reference word that it needs has already passed (``FLAGS.align_range``). An
+abandoned capture ends the iteration with no coefficient write.
+
+Memory words. Reference RAM b holds four samples a word: position p is in word
+p / 4, bits 32(p mod 4) + 31 to 32(p mod 4), as ``{i[15:0], q[15:0]}``.
+Feedback RAM b holds two samples a word: position p is in word p / 2, bits
+32(p mod 2) + 31 to 32(p mod 2), as ``{2'b s, i[13:0], 2'b s, q[13:0]}`` (each
+part sign-extended to 16 bits).
+
+Numerics
+--------
+
+All rounding is "add half the dropped weight, then shift right
+arithmetically", written rnd(v, k) = (v + 2^(k-1)) >>> k. sat(v, n) clamps v to
+the signed n-bit range and usat(v, n) to 0 to 2^n - 1.
+
+Basis terms. For reference sample x of band b (16-bit i and q) and the other
+band's sample x_o at the same position:
+
+- X = 4 x, as 18-bit i and q (LSB 2^-17)
+- a = usat(rnd(i^2 + q^2, 13), 18), unsigned with LSB 2^-17; a_o alike for x_o
+- envelopes: E(1,0) = a, E(0,1) = a_o, E(2,0) = usat(rnd(a a, 17), 18),
+  E(1,1) = usat(rnd(a a_o, 17), 18)
+- term(0,0) = X, and term(p,q) = sat(rnd(X E(p,q), 17), 18) for each of i
+  and q
+
+Term t = 5m + k for tap m (0 to 3, sample position 2n - m) and envelope k in
+the order (0,0), (1,0), (0,1), (2,0), (1,1). Term 0 is the linear term.
+
+Error. For feedback sample y (14-bit i and q) and the gain g of its band
+(16-bit i and q, LSB 2^-14) against reference x at position 2n:
+
+- e_i = sat(rnd(y_i g_i - y_q g_q, 10) - 4 x_i, 18)
+- e_q = sat(rnd(y_i g_q + y_q g_i, 10) - 4 x_q, 18)
+
+The row of band b for sample n is the 20 terms followed by e as column 20,
+each an 18-bit complex value (36 bits, ``{i[17:0], q[17:0]}``).
+
+Residuals. The residual RAM holds ``{e_i[17:2], e_q[17:2]}`` for row n of band
+b at index 2n + b: word index / 4, bits 32(index mod 4) + 31 to
+32(index mod 4). The residual energy of band b is
+usat((sum over rows of e_i^2 + e_q^2) >> 16, 32).
+
+R factor. Each band has R, 20 x 20 upper triangular with a real diagonal, and
+the right-hand side z, 20 complex values. Element (k, j) for j = k to 19 is
+R, and (k, 20) is z. Elements are held one a 64-bit word, ``{re[31:0],
+im[31:0]}``, signed, with LSB 2^-25. The rotation numerics of the boundary and
+internal cells are defined by ``model/qr_numerics.py`` and given in the QR
+section below.
+
+Damping rows. After the data rows, each band folds 20 damping rows. Damping
+row k has the value 4 LAMBDA (18-bit, LSB 2^-17) in column k and zero
+elsewhere, column 20 included. LAMBDA is sqrt(lambda) in unsigned Q1.15; its
+least value is 64, and a lower write is clamped to 64 and flagged.
+
+Back-substitution. For each band and k from 19 down to 0, with d complex,
+32-bit i and q, LSB 2^-24:
+
+   N_k = z_k 2^24 - sum over j = k+1..19 of r_kj d_j   (LSB 2^-49, exact)
+
+   d_k = sat(trunc(N_k / r_kk), 32) for each of re and im
+
+where trunc rounds toward zero. Where r_kk is 0, d_k is 0 and
+``FLAGS.zero_diag`` is set.
+
+Update. For each term, with the coefficient c in 16-bit i and q (LSB 2^-14)
+and MU unsigned 16-bit (LSB 2^-15):
+
+   c' = sat(c - rnd(MU d, 25), 16) for each of i and q
+
+Coefficient store and actuator port
+-----------------------------------
+
+The store holds the current set (what the actuator is taken to hold) and the
+pending set, 40 coefficients each (band 0 terms 0 to 19, band 1 terms 0 to
+19). After an update the pending set is written to the actuator in that order,
+one coefficient per clk_tx cycle with tx_coef_strobe high, addr[5] the band
+and addr[4:0] the term, then tx_coef_swap high for one clk_tx cycle with the
+strobe low. The swap is its own FIFO entry. The pending set becomes current
+when the clk_core side sees that the swap has left the clk_tx port.
+
+After rst_core_n the current set is the identity (term 0 of each band is
+1.0, that is 16384 + 0j, and the rest 0) and the store is out of step with the
+actuator. It is also marked out of step by every tx_rst_n and by an abandoned
+write. No iteration starts while it is out of step. Software brings it back in
+step either by writing all 40 coefficients over APB and then
+``CTRL.store_in_step``, or by ``CTRL.store_write``, which writes the current
+set to the actuator with a swap.
+
+Iteration
+---------
+
+The sequencer runs an iteration as:
+
+1. Wait until no coefficient write is pending and the last swap has been
+   confirmed.
+2. Load the clk_core shadows of the control registers.
+3. Wait SETTLE core cycles, so that the amplifier output of the new
+   coefficients has reached the feedback.
+4. Delay search, unless CTRL.reuse_delay is set and the delay is valid.
+5. Window capture.
+6. Fold ROWS data rows of each band, the bands interleaved, then 20 damping
+   rows of each band.
+7. Back-substitution and update of both bands.
+8. Coefficient write and swap.
+9. Status snapshot to the APB side and the done interrupt.
+
+A start runs ITERATIONS iterations back to back (0 runs until CTRL.stop). The
+shadows load only in step 2, so a register write during an iteration takes
+effect at the next one.
+
+QR array
+--------
+
+See the QR section, written with the array's schedule.
+
+Scan
+----
+
+Scan is mux-D with the kit's SDFH and SDFL flops, inserted after synthesis and
+stitched by location after the first global placement into 20 chains: 17 in
+clk_core and one each in fb_clk, clk_tx and pclk, so no chain crosses a clock
+tree. Negative-edge flops come first in their chain, next to scan_in, and the
+positive-edge flops follow. No chain ends on a synchronizer's first stage, and
+the reset synchronizers are not scanned. In shift mode the chip drives the
+100 MHz shift clock on all four clock ports, with scan_en = 1 and
+scan_mode = 1.
