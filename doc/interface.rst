@@ -105,8 +105,10 @@ then ``tx_coef_swap`` high for one cycle with the strobe low. Cycles with
 neither strobe nor swap may fall between them. ``tx_coef_data`` and
 ``tx_coef_addr`` are zero when the strobe is low. The actuator is expected to
 write the coefficients into its inactive bank and to exchange banks at the
-swap. While clk_tx or clk_core is in reset, neither strobe nor swap is
-asserted. A write sequence that tx_rst_n or rst_core_n interrupts is not
+swap. Neither strobe nor swap is asserted from the third clk_tx edge after
+tx_rst_n or rst_core_n falls until the clk_tx side has left reset, because the
+reset reaches the port registers through the synchronizer's two plain stages.
+A write sequence that tx_rst_n or rst_core_n interrupts is not
 resumed, and no swap follows it.
 
 APB transfers

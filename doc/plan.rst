@@ -196,7 +196,7 @@ Crossings
      - ``dpd_afifo``, 8 deep
    * - clk_core
      - clk_tx
-     - coefficient writes, 40 bits (``{swap, addr[5:0], data[31:0]}``)
+     - coefficient writes, 39 bits (``{swap, addr[5:0], data[31:0]}``)
      - ``dpd_afifo``, 8 deep
    * - clk_tx
      - clk_core
@@ -250,12 +250,19 @@ Arrival counts and time alignment
 ---------------------------------
 
 ``dpd_capture`` counts the words that it pops from each FIFO: f for feedback
-words and r for reference words, both modulo 2^16. Both counts restart
-together, in one clk_core cycle, after a restart event: the end of any of
-rst_core_n, fb_rst_n or tx_rst_n, or a word with the fault bit set. A restart
-event also marks the delay invalid. Counts never restart for any other
-reason, and in particular not between iterations, so a delay found in one
-iteration stays valid for the next.
+words and r for reference words, both modulo 2^16. A restart event is any of
+fb_rst_n or tx_rst_n (as seen in clk_core), or a popped word with the fault
+bit set. After a restart event both counts hold at 0 and popped words are
+dropped, and both start together at the first feedback word that arrives while
+the reference stream is running. The fault word itself is never counted.
+Starting on a feedback word keeps the phase between the two counts within a
+reference sample or two, whatever the length of the reset and the frame
+relock that caused the restart. A restart event also marks the delay invalid
+(``stream_restart``). rst_core_n clears the counts in the same way but raises
+no ``stream_restart``, since the sequencer's delay is cleared by that reset
+too. Counts never restart for any other reason, and in particular not
+between iterations, so a delay found in one iteration stays valid for the
+next.
 
 Feedback word f is aligned with reference word 2f - d for a delay d of 0 to 15
 reference samples. The delay covers the loop delay from the actuator through
@@ -365,6 +372,14 @@ one coefficient per clk_tx cycle with tx_coef_strobe high, addr[5] the band
 and addr[4:0] the term, then tx_coef_swap high for one clk_tx cycle with the
 strobe low. The swap is its own FIFO entry. The pending set becomes current
 when the clk_core side sees that the swap has left the clk_tx port.
+
+The write side of the coefficient FIFO leaves reset 16 core cycles after the
+core sees tx_rst_n end, so that the clk_tx side is out of reset first and
+the pointers meet at zero. A write or store_write command while that side is
+still in reset is refused and raises ``FLAGS.write_abandoned``. The solver
+ignores a start while a write is pending, and the store ignores register
+writes while the solver runs. A COEF write marks the store out of step.
+Terms 20 to 31 of each band in the COEF window read 0 and ignore writes.
 
 After rst_core_n the current set is the identity (term 0 of each band is
 1.0, that is 16384 + 0j, and the rest 0) and the store is out of step with the
