@@ -1,0 +1,21 @@
+// Behavioural model of the kit's integrated clock-gating cell.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // ENABLE LATCH
+  // Transparent while CLK is low, so the enable settles before the rising edge.
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
