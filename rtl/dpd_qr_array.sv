@@ -794,9 +794,10 @@ module dpd_qr_array #(
 
   // PORT CHECK
   // The schedule never reads a word in the cycle that it is written, so the
-  // RAM's old-word read is never seen.
+  // RAM's old-word read is never seen. An unknown reset in four-state
+  // simulation counts as asserted.
   for (genvar r = 0; r < 4; r++) begin : g_port_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(r_ren[r] && r_wen[r] && (r_raddr[7 * r +: 7] == r_waddr[7 * r +: 7])));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(r_ren[r] && r_wen[r] && (r_raddr[7 * r +: 7] == r_waddr[7 * r +: 7])));
   end
 
   // PORT PACKING
