@@ -728,7 +728,14 @@ module dpd_apb_regs (
   end
 
   // CORE READ DATA
-  assign resid_word = res_rdata[32*resid_index_q[1:0] +: 32];
+  always_comb begin
+    case (resid_index_q[1:0])
+      2'd0: resid_word = res_rdata[31:0];
+      2'd1: resid_word = res_rdata[63:32];
+      2'd2: resid_word = res_rdata[95:64];
+      default: resid_word = res_rdata[127:96];
+    endcase
+  end
 
   always_comb begin
     case (core_sel_q)

@@ -395,9 +395,17 @@ module dpd_err_basis (
 
   assign residual_in = out_valid & out_error;
 
+  // One enable per slot, since a variable part-select on the left was read
+  // as a different write by one synthesis front end.
   always_ff @(posedge clk) begin
-    if (residual_in && residual_slot_q != 2'd3) begin
-      residual_held_q[32*residual_slot_q +: 32] <= {out_data[35:20], out_data[17:2]};
+    if (residual_in && residual_slot_q == 2'd0) begin
+      residual_held_q[31:0] <= {out_data[35:20], out_data[17:2]};
+    end
+    if (residual_in && residual_slot_q == 2'd1) begin
+      residual_held_q[63:32] <= {out_data[35:20], out_data[17:2]};
+    end
+    if (residual_in && residual_slot_q == 2'd2) begin
+      residual_held_q[95:64] <= {out_data[35:20], out_data[17:2]};
     end
   end
 
