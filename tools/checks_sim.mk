@@ -1,0 +1,16 @@
+# SIMULATOR COMMANDS OF THE OWN CHECKS
+SIM ?= $(SIM_TOOL)
+XPROP_SEEDS ?= 1 2 3
+
+# The netlist runs from X on the kit's cell models, without their timing.
+SCAN_SHIFT_SIM = $(SIM) sim -f $(CHECKS)/scan/files.f --top scan_shift_tb --seed 1 -nospecify
+
+RESET_XPROP_SIM = $(SIM) sim -f rtl/files.f $(wildcard rtl/models/*.sv) tests/xprop/reset_xprop_tb.sv \
+    --top reset_xprop_tb --seed $(1)
+
+# A run passes only when the bench printed its PASS line and the simulator
+# exited 0, since an assertion in the design fails the run as well.
+sim_result = if grep -q '^exit 0$$' $(1) && grep -q '^PASS' $(1); then \
+        grep -m1 '^PASS' $(1) | sed 's/^PASS [^:]*: /PASS /'; \
+    elif grep -q 'FAIL [^:]*: ' $(1); then echo "FAIL $$(grep -m1 -o 'FAIL [^:]*: .*' $(1) | sed 's/^FAIL [^:]*: //')"; \
+    else echo "FAIL no verdict, stopped at $$(grep -m1 '^ERROR' $(1) | grep -o '[A-Za-z0-9_/.]*\.s*v:[0-9]*' || echo 'the start'), see $(1)"; fi
