@@ -1,0 +1,241 @@
+Floorplan and power grid
+========================
+
+The block is one flat rectangle with the nine SRAMs in two groups: the five
+capture and residual RAMs in a band behind the west edge, where the feedback
+and reference data arrive, and the four R RAMs around the QR array in the
+east. All sizes below are computed by ``flow/floorplan.tcl`` and
+``flow/pdn.tcl`` from the synthesized netlist, so they follow the netlist
+until the outline is frozen. The figures quoted are those of the netlist of run
+``place_r2`` (``ROT_CELLS`` = 2, 92,477 cells).
+
+Size
+----
+
+We size the core from the synthesized area at a starting utilization of 52%,
+counting standard cells and macros over the core, and a width of 1.5 times
+the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells (synthesis, before scan)
+     - 13,878 um2
+   * - macros (3 x 16.72 x 84.0, 2 x 16.72 x 42.0, 4 x 8.36 x 33.6)
+     - 6,742 um2
+   * - core area, (cells + macros) / 0.52
+     - 39,652 um2
+   * - core, width sqrt(1.5 A) on the 0.054 um site grid, height on the
+       0.27 um rows
+     - 243.92 x 162.81 um
+   * - die, core plus 1.08 um (four rows) on each side
+     - 246.08 x 164.97 um
+
+The height is under the 168 um of a north and a south column stacked, so
+north and south macros overlap in y. They never share an x range, so no
+macro faces another across a narrow gap.
+
+Macros
+------
+
+Every macro is R0 or MY, on the site and row grid, with a halo of 2.0 um in x
+and 1.0 um in y in which no row is left. The macro placer moves a macro by up
+to one M4 track so that its pins land on tracks, and the floorplan then moves
+it west a site at a time until no M5 track crosses its M4 pins (a router via
+there would break M4 spacing to the macro's supply bars). So the positions
+below differ from the round column values by up to 0.5 um. Positions are
+lower-left corners in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x, y (um)
+     - orientation
+     - placed
+   * - ``u_ref_ram_0``
+     - 21.06, 79.68
+     - MY
+     - column 1, hanging from the north edge
+   * - ``u_fb_ram_1``
+     - 46.06, 1.10
+     - MY
+     - column 2, on the south edge
+   * - ``u_fb_ram_0``
+     - 46.06, 43.20
+     - MY
+     - column 2, on FB1
+   * - ``u_ref_ram_1``
+     - 71.06, 79.68
+     - MY
+     - column 3, north edge
+   * - ``u_resid_ram``
+     - 95.85, 1.10
+     - MY
+     - column 4, south edge
+   * - ``u_r_ram_0``, ``u_r_ram_1``
+     - 120.96, 82.37 and 48.34
+     - MY
+     - west side of the QR cluster, pins facing east into ``u_rotate_0``
+   * - ``u_r_ram_2``, ``u_r_ram_3``
+     - 236.57, 82.37 and 48.34
+     - R0
+     - east edge, pins facing west into ``u_rotate_1``
+
+Capture band. The band runs from x = 20 to 120 um of the core. Its four
+columns start 25 um apart, so each 16.72 um macro has an 8.28 um pin channel
+on its east side, where all its M4 pins are once it is turned MY. The
+reference RAMs hang from the north edge under the ``tx_ref_data`` pins and the
+feedback and residual RAMs stand on the south edge, alternating, so every
+column has open logic area on its pin side above or below its neighbour.
+
+West strip. The first 20 um of the core hold no macro. The feedback pins sit
+at its middle, and the 16 capture flops are held in an exclusive fence
+(``capture_fence``, 6.0 x 21.6 um) against the pins.
+
+QR cluster. The R RAMs of each internal cell are stacked at the core's
+vertical centre and face their cell, so the 64-bit read and write buses of
+each RAM reach logic within the 2 um halo. The 107 um between the two
+columns hold ``u_rotate_0``, ``u_boundary`` and ``u_rotate_1``, which keeps
+the rotation loop (R-RAM read, boundary, broadcast, internal cell) inside the
+cluster. ``clk_core`` enters on the south edge under the cluster's centre.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span (core x or die y, um)
+   * - west
+     - M4
+     - ``fb_lane[6:0]``, ``fb_frame``, ``fb_clk``, ``fb_rst_n``
+     - a 2.16 um pitch around the core's centre line
+   * - north
+     - M5
+     - ``tx_ref_data[63:0]``, ``tx_ref_valid``
+     - 20 to 120, over the capture band
+   * - north
+     - M5
+     - ``clk_tx``, ``tx_rst_n``
+     - 120 to 126
+   * - north
+     - M5
+     - ``tx_coef_*``
+     - the last 90 to 10 um of the core, over the solver
+   * - south
+     - M5
+     - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 5 to 95
+   * - south
+     - M5
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``
+     - 98 to 5 um short of the clock root
+   * - south
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - at the centre of the QR cluster
+
+The feedback order is written by the floorplan stage to
+``build/fb_pin_order.txt``. ``fb_clk`` is in the middle and the lanes stand at
+equal distances on either side of it, so each pair of lanes sees the same
+length of clock branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (north to south)
+     - y (um)
+   * - ``fb_lane[6]``
+     - 90.99
+   * - ``fb_lane[4]``
+     - 88.83
+   * - ``fb_lane[2]``
+     - 86.67
+   * - ``fb_lane[0]``
+     - 84.51
+   * - ``fb_clk``
+     - 82.35
+   * - ``fb_lane[1]``
+     - 80.19
+   * - ``fb_lane[3]``
+     - 78.03
+   * - ``fb_lane[5]``
+     - 75.87
+   * - ``fb_frame``
+     - 73.71
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 (pins on M1 are reached from M2). One third of the
+M7 tracks are left to the chip: vertical routing blockages 3.6 um wide every
+10.8 um across the whole core height. That is 56 of every 168 M7 tracks at the
+0.064 um pitch, 22 stripes and 32.5% of the core width. The stripe pitch is
+twice the 5.4 um pitch of the standard-cell straps below, so the grid's via
+stacks fit between the stripes.
+
+Power grid
+----------
+
+The chip lands a VDD bump and a VSS bump every 50 um in each direction, the
+VSS bumps offset by 25 um in both, each on a 16 um pad of M9. The first VDD
+bump is 12.5 um inside the core corner, which gives 15 VDD and 12 VSS bumps
+on the present core (a pad must fit inside the core). Sign-off feeds each rail at five points on the M9 strap
+under each pad, written by the power-grid stage to
+``build/power_sources.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch
+   * - M1, M2
+     - follow-pin rails
+     - 0.018 um, every row
+   * - M5
+     - straps, two pairs every 10.8 um (offsets 1.5 and 5.4 um), a third pair
+       over the QR cluster (offset 3.45 um)
+     - 0.12 um
+   * - M6
+     - straps
+     - 0.288 um, 5.4 um
+   * - M7
+     - no straps; only the via stacks from M5 to M8
+     -
+   * - M8
+     - one strap of each net through every bump row, and a second set
+       12.5 um from those rows
+     - 1.6 um, a strap every 12.5 um
+   * - M9
+     - one strap of each net through every bump column, and the pads
+     - 1.6 um, 50 um per net, 25 um apart
+
+The second M8 set is there because pdngen leaves out a stack from M5 to M8
+wherever an M6 strap of the other net runs under the M8 strap. With one set,
+VSS had 56 stacks against 112 on VDD; with two, 168 and 224.
+
+Every M5 strap lies between two M7 stripes, so the stacks from M5 to M8 (V5,
+V6 and V7) stay off the reserved tracks. The stacks use a cut pitch of
+0.08 um and the M8 to M9 vias one of 0.114 um, because the default arrays
+break the deck's V6 and V8 spacing. The SRAMs' supply pins are M4 bars across
+each macro. The M5 straps pass over them and join them through a macro grid
+that adds only the M4 to M5 vias.
+
+What was checked
+----------------
+
+``scripts/check_floorplan.py`` holds the placed and stitched DEF to these
+rules: utilization at the floorplan, the outline, macro orientation, grid,
+overlap and the west strip, the halos, the pin edges, the M7 share, the top
+signal layer and the scan chains. We also checked in the grid's DEF that every
+V6 and V7 cut lies outside the M7 stripes. The flow's own drop analysis
+(``analyze_power_grid`` with the bumps as sources) was run once and is not
+trusted, as the placement record explains. Sign-off's ``ir`` check has not
+run, so the drop of this grid against the 3% limit is not known.

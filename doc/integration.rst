@@ -1,0 +1,358 @@
+Deneb-DPD integration notes
+===========================
+
+Deneb-DPD is a flat hard block in ASAP7, 248.51 x 166.59 um, placed eight
+times on the chip, once per transmit chain. Its feedback lanes enter on the
+west edge, the actuator port is on the north edge, and APB, clk_core and the
+scan ports are on the south edge. The block routes signals on M2 to M7 and
+owns M8 and M9 for its supply, which it takes from flip-chip bumps.
+
+These notes give what the chip needs to place, route, time and test the
+block. Function, registers and reset behaviour are in the Deneb-DPD
+specification and the Deneb-DPD interface, and the floorplan is derived in
+Floorplan and power grid.
+
+Views
+-----
+
+``make views`` writes every view into ``build/views/`` from the routed and
+ECO-fixed database in ``build/final/``. A rule fails when its input is missing
+or its tool run fails, and then removes what it had written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made from
+   * - layout
+     - ``deneb_dpd.gds``
+     - final DEF, streamed by KLayout with the kit's cell layouts merged in
+   * - abstract
+     - ``deneb_dpd.lef``
+     - final database, by ``write_abstract_lef``
+   * - netlist as laid out
+     - ``deneb_dpd.v``
+     - final netlist, fill and tap cells included (for LVS)
+   * - netlist for timing and simulation
+     - ``deneb_dpd_logic.v``
+     - final database, fill and tap cells left out
+   * - timing models
+     - ``deneb_dpd_ss.lib``, ``deneb_dpd_ff.lib``, ``deneb_dpd_tt.lib``
+     - final database, one session per corner, by ``write_timing_model``
+   * - parasitics
+     - ``deneb_dpd_ss.spef``, ``deneb_dpd_ff.spef``, ``deneb_dpd_tt.spef``
+     - extraction of the final layout with the kit's rules
+   * - constraints
+     - ``func.sdc``, ``shift.sdc``
+     - the committed SDC of each mode, copied unchanged
+   * - feedback pin order
+     - ``fb_pin_order.txt``
+     - written by the floorplan stage, checked against the final pins
+
+Notes on the views:
+
+- Each timing model is written in a session that reads only its own
+  corner's Liberty. With two corners loaded, the fast model would carry the
+  slow clock-to-output and hide hold misses at the chip.
+- The models are timed in functional mode with propagated clocks and the
+  extracted parasitics, from a copy of the functional SDC without
+  ``set_driving_cell``. The chip brings its own drivers, and a driver in the
+  SDC would be counted into every arc of the model.
+- The kit's extraction rules hold one process corner, so the three SPEF
+  files describe the same resistance and capacitance. Each is extracted
+  afresh in its own corner's session.
+- The SRAM macros have no layout in the kit. They stay empty cells in the
+  GDS, and the chip's GDS merge must accept them empty.
+- The model's ``area`` is the sum of the block's cell areas, not its
+  outline. Take the size from the LEF.
+- The model leaves out exceptions that end on a clock (the block's crossing
+  bounds). On the trial views every data port had arcs to its own clock
+  only, so no port arc depended on them.
+- There is no model of shift mode. In shift, ``scan_en`` and ``scan_mode``
+  are held at 1, and the chip times the chains flat from
+  ``deneb_dpd_logic.v``, the SPEF and ``shift.sdc``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - period
+     - edges used
+     - insertion SS, FF (ps)
+   * - ``clk_core``
+     - chip PLL, 900 MHz
+     - 1111.1 ps
+     - rising
+     - 226 to 266, 136 to 166
+   * - ``fb_clk``
+     - forwarded with the feedback lanes, 491.52 MHz
+     - 2034.5 ps
+     - both
+     - 100 to 116, 62 to 71
+   * - ``clk_tx``
+     - actuator sample clock, 245.76 MHz
+     - 4069.0 ps
+     - rising
+     - 136 to 157, 81 to 94
+   * - ``pclk``
+     - APB, 100 MHz
+     - 10000 ps
+     - rising
+     - 75 to 88, 47 to 53
+   * - ``scan_clk``
+     - tester, 100 MHz, on all four clock ports in shift mode
+     - 10000 ps
+     - both
+     -
+
+The four functional clocks are asynchronous to each other, and the block
+resolves every crossing internally. The chip needs no path between them.
+Insertion is the model's clock tree path (``min_clock_tree_path`` to
+``max_clock_tree_path``) at zero input slew. The chip balances its own
+registers that talk to the block against these figures.
+
+Port timing
+-----------
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. OCV is 5%
+early and late, and 10% on the SRAMs, whose views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget at the block's pins
+     - counted from
+   * - ``fb_lane[6:0]``, ``fb_frame``
+     - fb_clk, both edges
+     - data valid 250 ps before and 250 ps after each edge
+     - the fb_clk edge at the pin
+   * - ``tx_ref_data[63:0]``, ``tx_ref_valid``
+     - clk_tx
+     - input delay 1.8 ns
+     - mean clock arrival at the block's clk_tx registers
+   * - ``tx_coef_data[31:0]``, ``tx_coef_addr[5:0]``, ``tx_coef_strobe``,
+       ``tx_coef_swap``
+     - clk_tx
+     - output delay 1.6 ns, minimum 0
+     - mean clock arrival at the block's clk_tx registers
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``
+     - pclk
+     - input delay 5.0 ns
+     - mean clock arrival at the block's pclk registers
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - pclk
+     - output delay 5.0 ns, minimum 0
+     - mean clock arrival at the block's pclk registers
+   * - ``scan_in[19:0]``, ``scan_out[19:0]`` (functional mode)
+     - chain clock
+     - 500 ps in and out, minimum 0
+     - mean clock arrival at the chain's registers
+
+The feedback lanes are source-synchronous. The chip must route ``fb_clk`` and
+the eight lanes from the observation receiver tile as one matched group, so
+that the window above still holds at the block's pins. Inside the block, each
+lane's pin-to-flop delay must match the fb_clk arrival within plus or minus
+40 ps on both edges, which the block's lane table measures. The models give
+the window that the capture flops need at the pins, read here at zero slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, rising edge
+     - hold, rising edge
+     - setup, falling edge
+     - hold, falling edge
+   * - SS
+     - -16 to 6 ps
+     - 42 to 62 ps
+     - -42 to 4 ps
+     - 38 to 92 ps
+   * - FF
+     - -17 to -7 ps
+     - 30 to 45 ps
+     - -24 to -3 ps
+     - 31 to 54 ps
+
+Other ports are timed against the block's mean register arrival by the
+sign-off environment's SDC helper (``at_mean_arrival``), which both SDC files
+source. A flat chip run with these SDC files must provide that procedure.
+The models already fold the block's clock trees into the port arcs.
+
+Port drivers and loads
+----------------------
+
+The hand-off SDC assumes a ``BUFx4_ASAP7_75t_L`` driving every input and
+4.0 fF on every output, in both modes. The timing models carry no driver,
+and their output arcs are tables over the load. At
+SS the models give input pins of 0.7 to 22.6 fF (the clock ports 6.3 to
+8.8 fF) and a transition limit of about 270 to 320 ps at every port. The
+chip must keep each input's transition under the model's ``max_transition``.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+synchronizer inside the block. The route from each reset port to its
+synchronizers is bounded to 1.0 ns and has no hold check. Every clock must run
+while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - own clock
+     - minimum low time
+   * - ``rst_core_n``
+     - clk_core
+     - 40 ns
+   * - ``fb_rst_n``
+     - fb_clk
+     - 10 ns
+   * - ``tx_rst_n``
+     - clk_tx
+     - 20 ns
+   * - ``presetn``
+     - pclk
+     - 40 ns
+
+Each length is four cycles of the slowest clock that the reset must reach.
+A shorter pulse is outside the specification (Deneb-DPD specification,
+Resets).
+
+Feedback pin order
+------------------
+
+The lanes sit at a 2.16 um pitch on M4 around the middle of the west edge,
+with ``fb_clk`` at the centre and the lanes paired at equal distances on
+either side. ``fb_rst_n`` is 17.28 um below ``fb_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - north to south
+     - ports
+   * - 1 to 4
+     - ``fb_lane[6]``, ``fb_lane[4]``, ``fb_lane[2]``, ``fb_lane[0]``
+   * - 5
+     - ``fb_clk``
+   * - 6 to 9
+     - ``fb_lane[1]``, ``fb_lane[3]``, ``fb_lane[5]``, ``fb_frame``
+
+``fb_pin_order.txt`` gives each port's y in die coordinates, as the
+floorplan asked for it. The pin placer may move a pin onto its M4 track, so
+``make views`` fails if any pin of the final layout is more than half an M4
+pitch (0.024 um) from its line in the file. The LEF holds the exact shapes.
+
+Power pins and bumps
+--------------------
+
+``VDD`` and ``VSS`` are the block's only supplies (0.63 V at SS). Their pins
+are M9 straps, 1.6 um wide, one of each net every 50 um, and the 16 um bump
+pads on them. The abstract lists the pads as pin shapes, so the chip's bumps
+land on them. VDD pads repeat every 50 um in x and y from the first VDD
+bump, which is 12.5 um inside the core's lower-left corner, and VSS pads are
+offset 25 um from them in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pad centres x (um, die)
+     - pad centres y (um, die)
+     - pads
+   * - VDD
+     - 13.58, 63.58, 113.58, 163.58, 213.58
+     - 13.58, 63.58, 113.58
+     - 15
+   * - VSS
+     - 38.58, 88.58, 138.58, 188.58, 238.58
+     - 38.58, 88.58, 138.58
+     - 15
+
+The block's static IR drop limit of 3% per rail is measured from these pads,
+with each SRAM at 3 mW. The drop of the chip's bumps and package comes on top
+of it, so the chip's own budget must leave the block's 3% free.
+
+Routes across the block
+-----------------------
+
+One third of the M7 tracks are left to the chip. They are 22 vertical
+stripes, 3.6 um wide every 10.8 um, the first from x = 8.28 to 11.88 um in die
+coordinates, over the core height (y = 1.08 to 165.51 um). The block has no
+wire, strap or via in them over the core. The abstract keeps them open, and
+the chip may route vertical M7 wires there. Elsewhere the abstract obstructs
+the block's metal on M1 to M7, grown so that neighbouring shapes merge, and
+the chip routes nothing else over the block. M8 and M9 carry the block's
+supply only.
+
+The stripes stop at the core edge. On the trial layout, ten short M7 wires
+near the north and south pins lie inside eight of the stripes, in the
+1.08 um margin between the core and the die edge, and the abstract shows
+them as obstructions. A chip route in those stripes must therefore end or
+turn before that margin, until the blockages are extended to the die edge.
+
+Scan
+----
+
+Scan is mux-D with the kit's SDFH and SDFL flops, in 20 chains that each stay
+in one clock domain. In shift mode the tester drives the 100 MHz
+``scan_clk`` on all four clock ports, with ``scan_en`` and ``scan_mode`` at 1.
+``scan_mode`` also holds the SRAM enables off, so shift never writes a macro.
+Both controls must be 0 in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 16
+     - clk_core
+     - 1,016 or 1,017
+   * - 17
+     - fb_clk
+     - 576
+   * - 18
+     - clk_tx
+     - 674
+   * - 19
+     - pclk
+     - 367
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Falling-edge flops
+come first in each chain, next to ``scan_in``, so ``scan_in`` must be valid
+within the first 2 ns of the cycle. ``shift.sdc`` gives the scan inputs
+2.0 ns of input delay (0.5 ns minimum) and the scan outputs 2.0 ns of output
+delay. The kit's scan flops have only an inverted output, and each flop's
+scan input takes the previous flop's QN, so a bit changes polarity at every
+stage. A bit shifted through a chain of n flops
+leaves it inverted when n is odd. The chain order is written by the
+stitching stage to ``scan_chains.txt`` under the build folder.
+
+Measured and estimated
+----------------------
+
+- The insertion, port windows and pin loads above were read from views
+  built by these rules on a routed trial database of the current netlist,
+  not the final one. The chain lengths are those of the current stitching
+  run. That layout still had 18 shorts, so its
+  extraction was run with connection faults allowed. ``make views`` refuses
+  such a layout, and the figures must be read again from the final views.
+- Every figure through an SRAM rests on the kit's typical-only view with a
+  10% derate, and is an estimate.
+- The GDS, LEF and netlists were built from the trial database by the make
+  rules. The LEF was checked for the open M7 stripes, the pad pins and all
+  245 signal ports with the two supplies. The GDS was checked for its
+  outline, its vias and a layout for every standard cell. Neither was run
+  through DRC or LVS here.
+- Static IR drop, DRC and LVS of the block are left to sign-off and were not
+  run for these notes.

@@ -1,0 +1,30 @@
+# BACK END
+# Clock tree, global route, detailed route and fill, each from the database of
+# the stage before, with the same content stamps as the placement stages.
+$(eval $(call stamp,cts,,$(BUILD)/repair/$(TOP).odb flow/cts.tcl $(FLOW_COMMON)))
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	$(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1
+cts: $(BUILD)/cts/$(TOP).odb
+
+$(eval $(call stamp,groute,,$(BUILD)/cts/$(TOP).odb flow/groute.tcl $(FLOW_COMMON)))
+$(BUILD)/groute/$(TOP).odb: $(BUILD)/groute/inputs.sha
+	$(PNR) flow/groute.tcl > $(LOGS)/groute.log 2>&1
+groute: $(BUILD)/groute/$(TOP).odb
+
+$(eval $(call stamp,droute,,$(BUILD)/groute/$(TOP).odb flow/droute.tcl $(FLOW_COMMON)))
+$(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha
+	$(PNR) flow/droute.tcl > $(LOGS)/droute.log 2>&1
+droute: $(BUILD)/droute/$(TOP).odb
+
+# The ECO stage fixes what the routed database still misses and writes the
+# final database; it passes the routed one through when nothing is left.
+$(eval $(call stamp,final,,$(BUILD)/droute/$(TOP).odb flow/eco.tcl $(FLOW_COMMON)))
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(PNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+final: $(BUILD)/final/$(TOP).odb
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/make_gds.py
+	$(PYTHON) scripts/make_gds.py $(BUILD)/final/$(TOP).def $@ > $(LOGS)/gds.log 2>&1
+gds: $(BUILD)/final/$(TOP).gds
+
+.PHONY: cts groute droute final gds

@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow. Setup figures are at SS with the SDC's
+derates and uncertainty, hold at FF, both with ideal clocks until the clock
+tree exists. Overflow and DRC count stay empty until global and detailed
+routing have run. Area is the standard-cell area after the last stage
+reached, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+   * - ``synth_first``
+     - synthesis
+     - -78 (synthesis estimate, before repair)
+     - -4,372
+     -
+     -
+     -
+     - 15,100
+   * - ``place_r1``
+     - placement and repair
+     - +35.7
+     - 0
+     - +10.3
+     -
+     -
+     - 16,473
+   * - ``place_r2``
+     - placement and repair, CI checks
+     - +58.9
+     - 0
+     - +10.1
+     -
+     -
+     - 16,153
+
+Records:
+
+- ``synth_first.rst``: cell counts per unit and the choice of ``ROT_CELLS``.
+- ``place_r1.rst``: first placement of the full design, and the fixes that
+  followed it.
+- ``place_r2.rst``: clean run of the CI flow, figures per clock.
