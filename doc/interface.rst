@@ -119,7 +119,7 @@ APB logic is in reset. An access is accepted only once presetn's internal
 reset has released (four pclk edges after presetn rises); a setup phase that
 falls before then is held and completes after the release. Registers in the
 pclk domain complete in the first access cycle. Accesses that need clk_core
-(marked "core" below) take about 8 to 12 pclk cycles and end with
+(marked "core" below) take 6 to 12 pclk cycles and end with
 ``apb_pslverr`` high, with no effect, if clk_core is in reset. An access to an
 address that maps nothing reads zero and ends with ``apb_pslverr`` high; a
 write to a read-only register is ignored and ends with ``apb_pslverr`` high.
@@ -170,8 +170,8 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
      - ROWS
      - RW
      - 0000_0200
-     - [9:0] rows a band (64 to 512); a write outside that range is
-       clamped and sets FLAGS.rows_clamped; bit 0 is forced to 0
+     - [9:0] rows a band (64 to 512); a write whose whole 32-bit value is
+       outside that range is clamped and sets FLAGS.rows_clamped; bit 0 is forced to 0
    * - 0x018
      - LAMBDA
      - RW
@@ -281,6 +281,10 @@ Where requests meet
      - ignored, sets FLAGS.start_refused
    * - CTRL.start while the store is out of step
      - ignored, sets FLAGS.start_refused
+   * - CTRL with several command bits set
+     - store_in_step and store_write act first; start and stop follow two
+       clk_core cycles later, so a write of 0x9 starts on a store that it
+       has just marked in step
    * - CTRL.stop
      - the running iteration finishes (write and swap included) and no
        further iteration starts; ignored when idle

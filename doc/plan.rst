@@ -204,12 +204,19 @@ Crossings
      - toggle through ``dpd_sync``
    * - pclk
      - clk_core
-     - configuration words and commands
-     - values held during a toggle request, acknowledged by toggle
+     - configuration words and core register accesses
+     - values held during a four-phase request and acknowledge
    * - clk_core
      - pclk
-     - status snapshot, read data, iteration done
-     - values held during a toggle request, acknowledged by toggle
+     - read data, iteration done and abandoned events
+     - values held during a four-phase request and acknowledge
+
+The register crossings use four-phase handshakes, not toggles, because
+presetn clears the pclk side alone and a toggle would then read as a new
+request in clk_core. The request fields are never reset, and the pclk side
+waits for the old acknowledge to fall before it raises a new request. A core
+register access whose request has left when presetn falls takes effect
+exactly once, and its reply is dropped.
 
 A FIFO writer that finds the FIFO full drops the word and sets the ``fault``
 bit of its next pushed word. The clk_core side pops both capture FIFOs in
