@@ -8,7 +8,7 @@ include tools/tools.mk
 RTL := $(shell cat rtl/files.f)
 FLOW_COMMON := flow/common.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan_swap pdn place stitch repair ci check-floorplan early equivalence picture clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place stitch repair ci function signoff check-floorplan early equivalence picture clean FORCE
 all: place
 
 # CONTENT STAMPS
@@ -58,10 +58,34 @@ $(BUILD)/repair/$(TOP).odb: $(BUILD)/repair/inputs.sha
 repair: $(BUILD)/repair/$(TOP).odb
 place: repair
 
+include mk/backend.mk
+include mk/views.mk
+include mk/checks.mk
+
 # CHECKS
-# CI runs the flow through global placement and stitching, the floorplan
-# check, the early sign-off on that DEF and the equivalence check.
-ci: check-floorplan early equivalence
+# CI runs the bench, coverage and mutant checks of sign-off, then the flow
+# through global placement and stitching, the floorplan check, the early
+# sign-off on that DEF and the equivalence check. Each step is counted so
+# that one failure does not hide the others.
+CI_STEPS = function check-floorplan early equivalence
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks.
+signoff: gds views
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) || true
+	$(MAKE) --no-print-directory checks
+	python3 scripts/signoff_verdict.py $(BUILD)/signoff/$(TOP)/report.json
 
 check-floorplan: stitch
 	python3 scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/scan_stitch/$(TOP).def

@@ -421,7 +421,15 @@ effect at the next one.
 QR array
 --------
 
-See the QR section, written with the array's schedule.
+Rows fold into R by complex Givens rotations, one boundary cell and
+``ROT_CELLS`` internal cells, with the bands interleaved and four rows in
+flight. The loop from an internal cell's rotated output through the boundary
+cell and back is 17 cycles (R-RAM read 2, sum of squares 2, normalize 1,
+reciprocal square root 3, rotation multiply and broadcast 3, internal cell 6).
+A zero row element gives the identity rotation (c = 1, s = 0). The numerics,
+the schedule, the R-RAM address map and the port rules are given in the QR
+array document (``doc/qr.rst``). With two cells a 512-row fold takes 112.2
+core cycles a row in the cycle model, and the testbench measures 112.4.
 
 Scan
 ----
@@ -434,3 +442,30 @@ positive-edge flops follow. No chain ends on a synchronizer's first stage, and
 the reset synchronizers are not scanned. In shift mode the chip drives the
 100 MHz shift clock on all four clock ports, with scan_en = 1 and
 scan_mode = 1.
+
+Floorplan and clocking
+----------------------
+
+The die is sized from the synthesized area at a starting utilization of 52%
+and a width of 1.5 times the height. The five capture and residual RAMs stand
+in four columns behind a 20 um west strip that holds the feedback pins and the
+capture flops, and the four R RAMs face the QR array in the east. Signal
+routing uses M2 to M7, with vertical blockage stripes keeping a third of the
+M7 tracks free for the chip's routes across the block. M8 and M9 carry power
+alone, fed from bumps every 50 um. The derivation, the macro positions and the
+grid are in the floorplan document (``doc/floorplan.rst``).
+
+clk_core enters on the south edge and drives one balanced tree to every flop,
+clock gate and SRAM clock pin. The 16 feedback capture flops stay on the
+fb_clk pin's own net, with no buffer, and their lane data reach them
+unbuffered too, so clock and data see matching wires. The rest of the
+feedback domain hangs on one buffer with a tree of its own. clk_tx and pclk
+have small trees near their edges.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 630d8d9, the last change to rtl/. An RTL change after
+it needs a reason from a report, a review or a failing test, and is recorded
+in ``runs/``.
+

@@ -55,7 +55,7 @@ set halo_x 2.0
 set halo_y 1.0
 set signal_layers M2-M7
 set m7_stripe_pitch 10.8
-set m7_stripe_width 3.6
+set m7_stripe_width 3.84
 set tap_distance 25
 
 # PINS

@@ -86,6 +86,7 @@ foreach {net x y} $bumps {
 
 # Sign-off feeds each rail at points on the M9 strap under each pad.
 set sources [open $build/power_sources.toml w]
+puts $sources "# Written by flow/pdn.tcl from the bump pattern of the power grid."
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
     set points {}

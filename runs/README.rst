@@ -42,6 +42,22 @@ reached, macros excluded.
      -
      -
      - 16,153
+   * - ``route_trial``
+     - detailed route (earlier netlist)
+     - +26.6 (after the tree)
+     - 0
+     - +10.0
+     - 0 (7 edges over the adjusted capacity, with free tracks)
+     - 971
+     - 16,799
+   * - ``final_r1``
+     - routed and ECO-repaired
+     - +38.2 (extracted)
+     - 0
+     - +4.1 (extracted, FF)
+     - 0 (4 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 16,509
 
 Records:
 
@@ -49,3 +65,7 @@ Records:
 - ``place_r1.rst``: first placement of the full design, and the fixes that
   followed it.
 - ``place_r2.rst``: clean run of the CI flow, figures per clock.
+- ``route_trial.rst``: the first detailed route, whose violations at the
+  mirrored R RAMs' pins led to the M5 track rule of the floorplan.
+- ``final_r1.rst``: the first full run to the final database, with the
+  clock trees, the routed repair and the first whole sign-off run.
