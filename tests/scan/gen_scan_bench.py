@@ -7,7 +7,7 @@ import re
 import sys
 
 CELL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "verilog", "stdcell")
-FLAVOURS = ("L", "SL")
+FLAVOURS = ("L", "SL", "R")
 CHAINS = 20
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 
