@@ -17,3 +17,4 @@ EQUIV = $(PIN) $(EQUIV_TOOL) --config
 
 # The equivalence target and its job.
 include tools/eqcheck/eqcheck.mk
+include tools/units.mk
