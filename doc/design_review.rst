@@ -45,7 +45,8 @@ First review
      - medium
      - The sequencer waits for the swap to leave the clk_tx port, then SETTLE
        cycles, before a capture opens.
-     - ``swap_capture`` (the bench's amplifier switches banks at the swap)
+     - ``swap_capture`` and ``workload`` (the bench's amplifier switches banks
+       at the swap)
    * - R4
      - With one band silent, the boundary takes the reciprocal square root
        of zero and c = s = 0 erases later columns. lambda = 0 leaves a zero
@@ -54,8 +55,8 @@ First review
      - The boundary gives c = 1, s = 0 for a zero sum. LAMBDA has a least value
        of 64 and a lower write is clamped and flagged. A zero diagonal gives a
        zero step and a flag.
-     - QR unit bench (zero band, leading zero rows); ``silent_band``;
-       ``zero_lead``
+     - QR unit bench (zero band, leading zero rows); ``silent`` (silent band,
+       LAMBDA write of 0, window on leading zero rows)
    * - R5
      - tx_rst_n alone after the store took c - mu d, with no swap sent,
        leaves the actuator on c, and the next step overshoots. rst_core_n
@@ -65,21 +66,21 @@ First review
        has left the port. After rst_core_n the store is the identity and out
        of step, and no iteration starts until software loads it or commands
        a full write.
-     - ``resets_write``
+     - ``reset_write``
    * - R6
      - presetn alone in a fold drops ROWS from 512 to 64 at row 300, so the
        fold never ends. A LAMBDA write lands inside the damping rows.
      - high
      - clk_core shadows load through the handshake at iteration start only,
        and an APB reset leaves them untouched.
-     - ``register_phases``
+     - ``registers``
    * - R7
      - An APB setup phase in the first pclk cycles after presetn is either
        accepted in reset or leaves the state machine waiting.
      - medium
      - pready is low while in reset, and an access that straddles the end of
        reset completes after it.
-     - ``apb_reset``
+     - ``apb``
    * - R8
      - The residual RAM overlapped a reference RAM, and the west edge had no
        room for the capture fence.
@@ -122,14 +123,14 @@ Second reading
      - high
      - Crossing logic and the coefficient store run on the free clock, and
        each unit clock gate is forced on while any clk_core reset is asserted.
-     - ``resets_write`` (tx_rst_n during a fold after two updates)
+     - ``resets`` (tx_rst_n in the search with the solver's clock gated, then a full recovery) and ``reset_write``
    * - S2
      - tx_rst_n just after the swap left the port, before the confirmation
        reached clk_core, leaves the store on the old set while the actuator
        uses the new one, and the store is still trusted.
      - high
      - Every tx_rst_n marks the store out of step, as rst_core_n does.
-     - ``resets_write``
+     - ``reset_write``
    * - S3
      - A reused delay is wrong because the capture FIFOs overflow between
        iterations and are drained, so the streams restart at a new relative
@@ -138,21 +139,23 @@ Second reading
      - Both capture FIFOs are popped and counted in every cycle, on an
        ungated clock. Counts restart only on a restart event, which also
        forces a new search.
-     - ``reuse_delay``
+     - ``swap_capture`` (reuse_delay across iterations, search forced by a
+       stream fault)
    * - S4
      - A low tx_ref_valid for one cycle shifts the reference for the rest of
        the capture without a flag.
      - medium
      - The reference count advances every clk_tx cycle, valid or not, and a
        search or capture in which valid is low is abandoned and flagged.
-     - ``ref_gap``
+     - ``delay_min`` (a tx_ref_valid gap abandons the window)
    * - S5
      - Negative-edge flops at the end of a chain make the last positive-edge
        flop and the first negative-edge flop always equal, and lose the
        captured value of the first.
      - medium
      - Negative-edge flops come first in their chain, next to scan_in.
-     - scan stitch script and the scan shift simulation
+     - scan stitch script; scan shift simulation of the final netlist
+       (20 chains)
    * - S6
      - A reset synchronizer's output changes just before a clk_core edge and
        reaches state bits through paths of different delay, so the sequencer
@@ -161,4 +164,5 @@ Second reading
      - Each reset synchronizer's output passes through two more plain flops,
        so the assertion is synchronous too. The minimum reset lengths allow
        for those cycles.
-     - ``reset_lengths``; static timing of the synchronized resets
+     - ``resets`` and ``reset_sweep``; static timing of the synchronized
+       resets
