@@ -75,6 +75,7 @@
     "top": "deneb_dpd_tb",
     "files": [
       "tb/dpd_tb_apb.sv",
+      "tb/dpd_tb_solver.sv",
       "tb/dpd_tb_streams.sv",
       "tb/dpd_tb_actuator.sv",
       "tb/deneb_dpd_tb.sv"

@@ -677,6 +677,9 @@ module deneb_dpd_tb;
       fail($sformatf("%s: irq low with done enabled", what));
     end
     locate_window(LOCATE_ROWS < case_rows ? LOCATE_ROWS : case_rows, actuator_bank - 1, what);
+    if (window_found) begin
+      check_update(what);
+    end
     expect_store_matches_actuator(what);
     write_reg(IRQ_STATUS, 32'h1);
     #20;
@@ -791,6 +794,7 @@ module deneb_dpd_tb;
   endfunction
 
   int window_start;
+  bit window_found;
 
   // Zero rows at the start of a window match many positions, so more rows
   // are read until one position is left.
@@ -838,6 +842,7 @@ module deneb_dpd_tb;
       rows = entries / 2;
     end
     window_start = best;
+    window_found = best_misses == 0 && candidates == 1;
     if (best_misses != 0) begin
       fail($sformatf("%s: no window position gives the residuals read back, best %0d with %0d of %0d wrong",
                      what, best, best_misses, entries));
@@ -853,6 +858,50 @@ module deneb_dpd_tb;
           fail($sformatf("%s: RESID%0d %0d, the window gives %0d", what, band, energy, expected));
         end
       end
+    end
+  endtask
+
+  // EXACT UPDATE
+  // The bench folds the located window itself and predicts every coefficient
+  // of the last update from the set that the actuator held before it.
+  dpd_tb_solver solver;
+
+  initial begin
+    solver = new();
+  end
+
+  task automatic check_update(input string what);
+    logic [63:0] taps [4];
+    int lambda;
+    int mismatches;
+    lambda = (case_lambda < 64) ? 64 : case_lambda;
+    for (int band = 0; band < 2; band++) begin
+      solver.clear();
+      for (int row = 0; row < case_rows; row++) begin
+        for (int tap = 0; tap < 4; tap++) begin
+          taps[tap] = reference_at(2 * (window_start + row) - tap);
+        end
+        solver.form_row(band, taps, error_of(band, window_start + row, actuator_bank - 1));
+        solver.fold(0);
+      end
+      for (int k = 0; k < 20; k++) begin
+        solver.form_damping(k, lambda);
+        solver.fold(k);
+      end
+      solver.apply_step(band, case_mu, actuator.previous);
+    end
+    mismatches = 0;
+    for (int index = 0; index < 40; index++) begin
+      if (actuator.current[index] !== solver.updated[index]) begin
+        if (mismatches < 4) begin
+          fail($sformatf("%s: coefficient %0d written as %08h, the window gives %08h", what,
+                         index, actuator.current[index], solver.updated[index]));
+        end
+        mismatches++;
+      end
+    end
+    if (mismatches == 0) begin
+      note($sformatf("%s: all 40 coefficients as the window gives", what));
     end
   endtask
 
@@ -902,6 +951,7 @@ module deneb_dpd_tb;
   // Back-to-back iterations without settle time, then a stream fault
   task automatic test_swap_capture();
     logic [31:0] status;
+    logic [31:0] delay;
     power_up();
     load_case("short");
     program_case(0);
@@ -943,6 +993,34 @@ module deneb_dpd_tb;
       fail("no search after a stream fault although the delay was invalid");
     end
     expect_reg(DELAY, 32'h100, 32'h100, "delay after the forced search");
+
+    // Every search sample counts. Half of them match at a delay one below the
+    // one found so far, and only the sum over all 64 keeps that delay.
+    read_reg(DELAY, delay);
+    if (delay[3:0] == 0) begin
+      fail("the search reference needs a delay above 0");
+    end
+    write_reg(OPTIONS, 0);
+    for (int parity = 0; parity < 2; parity++) begin
+      rewind();
+      streams.search_parity = parity;
+      start(1'b1);
+      wait_phase(PHASE_SEARCH, iteration_limit_ns(case_rows));
+      #1000;
+      streams.search_parity = -1;
+      finish(1, $sformatf("search with samples of parity %0d moved", parity));
+      expect_reg(DELAY, 32'h1FF, delay, $sformatf("delay with samples of parity %0d moved",
+                                                   parity));
+    end
+
+    // A band-1 gain with a negative i part, on the delay found before
+    rewind();
+    write_reg(OPTIONS, 1);
+    case_gain1 = {16'(-case_gain1[31:16]), 16'(-case_gain1[15:0])};
+    write_reg(GAIN1, case_gain1);
+    start(1'b1);
+    actuator.allow = actuator.ALLOW_ANY;
+    finish(1, $sformatf("GAIN1 %08h", case_gain1));
   endtask
 
   // SILENT BAND AND LEADING ZERO ROWS

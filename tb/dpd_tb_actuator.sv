@@ -22,6 +22,7 @@ module dpd_tb_actuator (
   localparam int ALLOW_NONE = 0;   // no write at all
   localparam int ALLOW_STEP = 1;   // an iteration's update, within the model's range
   localparam int ALLOW_STORE = 2;  // exactly the store's current set
+  localparam int ALLOW_ANY = 3;    // an update that the bench checks itself
 
   int allow;
   logic [31:0] store_set [COEFS];
@@ -35,6 +36,7 @@ module dpd_tb_actuator (
 
   logic [31:0] bank_set [BANKS * COEFS];  // values seen for each bank
   logic [31:0] current [COEFS];           // the active bank
+  logic [31:0] previous [COEFS];          // the active bank before the last swap
   logic [31:0] written [COEFS];           // the inactive bank
   int writes;                             // strobes since the last swap or reset
   int strobes;
@@ -150,8 +152,10 @@ module dpd_tb_actuator (
       return;
     end
     case (allow)
-      ALLOW_STEP: begin
-        if (bank + 1 > expected_banks) begin
+      ALLOW_STEP, ALLOW_ANY: begin
+        if (allow == ALLOW_ANY) begin
+          $display("NOTE %0.3f ns actuator: update outside the case ranges", $realtime);
+        end else if (bank + 1 > expected_banks) begin
           fail($sformatf("update to bank %0d, beyond the case", bank + 1));
         end else begin
           for (int index = 0; index < COEFS; index++) begin
@@ -198,6 +202,7 @@ module dpd_tb_actuator (
       default: fail("swap that the bench did not allow");
     endcase
     for (int index = 0; index < COEFS; index++) begin
+      previous[index] = current[index];
       current[index] = written[index];
     end
     swaps++;
@@ -263,6 +268,7 @@ module dpd_tb_actuator (
     core_high_edges = 0;
     for (int index = 0; index < COEFS; index++) begin
       current[index] = (index == 0 || index == 20) ? UNITY : '0;
+      previous[index] = current[index];
       written[index] = '0;
       store_set[index] = '0;
     end

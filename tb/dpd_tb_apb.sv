@@ -21,12 +21,16 @@ interface dpd_tb_apb (
     return $realtime;
   endfunction
 
-  // READ DATA RULE
+  // READ DATA AND ERROR RULES
   always @(negedge pclk) begin
     if (armed) begin
       if (pready === 1'b0 && prdata !== '0) begin
         failures++;
         $display("ERROR %0.3f ns apb: prdata %08h with pready low", $realtime, prdata);
+      end
+      if (pready === 1'b0 && pslverr !== 1'b0) begin
+        failures++;
+        $display("ERROR %0.3f ns apb: pslverr high with pready low", $realtime);
       end
       if (pready === 1'b1 && psel && pwrite && prdata !== '0) begin
         failures++;

@@ -28,6 +28,7 @@ module dpd_tb_streams (
   int gap_from;           // first reference sample with tx_ref_valid low
   int gap_length;
   bit frame_break;        // spoil the frame pattern of the next word
+  int search_parity;      // -1, or the parity of the feedback samples moved late
   int frame_breaks;
 
   // DATA
@@ -100,8 +101,29 @@ module dpd_tb_streams (
     fb_frame = broken ? (time_index == 4) : (time_index < 4);
   endtask
 
+  // Band 0 of the feedback samples of one parity reads zero at the loop delay
+  // and matches at one sample less. The other samples match at the loop delay
+  // and read the negated reference at one less. Band 1 is zero.
+  function automatic logic [63:0] search_word(input int content);
+    logic [31:0] value;
+    int phase;
+    phase = wrap(content + tau, 4);
+    if (phase % 2 == 0) begin
+      value = (phase / 2 == search_parity) ? 32'h0 : ref_memory[wrap(content, REF_WORDS)][31:0];
+    end else begin
+      value = ref_memory[wrap(content - 1, REF_WORDS)][31:0];
+      if (phase / 2 != search_parity) begin
+        value = {-value[31:16], -value[15:0]};
+      end
+    end
+    return {32'h0, value};
+  endfunction
+
   task automatic drive_reference(input int sample);
     tx_ref_data = ref_memory[wrap(sample - ref_offset, REF_WORDS)];
+    if (search_parity >= 0) begin
+      tx_ref_data = search_word(sample - ref_offset);
+    end
     tx_ref_valid = !(sample >= gap_from && sample < gap_from + gap_length);
   endtask
 
@@ -114,6 +136,7 @@ module dpd_tb_streams (
     gap_length = 0;
     frame_break = 1'b0;
     frame_breaks = 0;
+    search_parity = -1;
     half = 0;
     word = '0;
     broken = 1'b0;
