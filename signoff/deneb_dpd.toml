@@ -39,7 +39,7 @@ output_ns = [0.0, 0.5]
 name = "*"
 modes = ["shift"]
 input_ns = [0.5, 2.0]
-output_ns = [0.0, 2.0]
+output_ns = [0.3, 2.0]
 
 # CROSSINGS
 [[crossing]]
