@@ -7,10 +7,11 @@ set_wire_rc -clock -layer M5
 set_wire_rc -signal -layer M3
 
 # FEEDBACK CAPTURE BRANCH
-# The 16 capture flops stay on the pin's own net, so their insertion is the
-# wire from the pin alone, as for the lane data, which also reaches its flops
-# unbuffered. Every other fb_clk load moves behind one domain buffer, which
-# gets an ordinary tree.
+# The 16 capture flops hang on one strong buffer beside them, so their
+# insertion is one cell from the pin, as for the lane data behind its port
+# buffer. The strong clock buffer and the small lane buffer give about equal
+# delays at their loads. Every other fb_clk load moves behind one domain
+# buffer, which gets an ordinary tree.
 set capture_flops {}
 foreach inst [$block getInsts] {
     if {[string match "u_capture.u_fb_rx.lane_rise_q*" [$inst getName]] ||
@@ -43,8 +44,20 @@ foreach pin [get_pins -of_objects $fb_root] {
 }
 set domain_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $domain_pins \
     -location [list [expr {$capture_x + 8.0}] $capture_y] -buffer_name fb_domain_buf -net_name fb_domain_clk]
+set capture_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins $capture_clock_pins] \
+    -location [list $capture_x $capture_y] -buffer_name fb_capture_buf -net_name fb_capture_clk]
 detailed_placement
 set_dont_touch $fb_root
+set_dont_touch [get_full_name $capture_buffer]
+set_dont_touch [get_nets -of_objects [get_pins [get_full_name $capture_buffer]/Y]]
+
+# The lane port buffers keep their size, since the match to the clock rests
+# on it.
+foreach port [get_ports {fb_lane[*] fb_frame}] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $driver] != 1} { error "[get_full_name $port] has no single port buffer" }
+    set_dont_touch [get_full_name [get_cells -of_objects $driver]]
+}
 
 # CLOCK TREES
 # The trees are built from the four functional clock ports. Shift mode drives

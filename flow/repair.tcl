@@ -3,6 +3,12 @@ load_design $build/scan_stitch/$top.odb
 apply_dont_use
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so its pin sees one known
+# load and the logic behind it one known driver. Clock ports get theirs from
+# the tree, and the feedback lanes keep this small buffer to match their clock.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
 # DESIGN RULES
 # The scan enable reaches every flop, so it is buffered as a tree here.
 estimate_parasitics -placement
