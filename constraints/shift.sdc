@@ -33,32 +33,24 @@ set tester [at_mean_arrival scan_clk]
 set_input_delay {*}$tester -max 2000.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$tester -min 500.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$tester -max 2000.0 [get_ports {scan_out[*]}]
-# The tester strobes shift outputs late in the 10 ns cycle, so it needs no
-# hold after the edge. The outputs are timed against the mean arrival of all
-# four trees, and the pclk and clk_tx trees are shorter than the clk_core tree,
-# so an output may change up to 300 ps before that mean.
-set_output_delay {*}$tester -min 300.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
 # The tester holds the functional inputs and strobes the outputs once a cycle.
 set_input_delay {*}$tester -max 2000.0 [get_ports {fb_lane[*] fb_frame tx_ref_data[*] tx_ref_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$tester -min 500.0 [get_ports {fb_lane[*] fb_frame tx_ref_data[*] tx_ref_valid apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$tester -max 2000.0 [get_ports {tx_coef_data[*] tx_coef_addr[*] tx_coef_strobe tx_coef_swap apb_prdata[*] apb_pready apb_pslverr irq}]
-set_output_delay {*}$tester -min 300.0 [get_ports {tx_coef_data[*] tx_coef_addr[*] tx_coef_strobe tx_coef_swap apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay {*}$tester -min 0.0 [get_ports {tx_coef_data[*] tx_coef_addr[*] tx_coef_strobe tx_coef_swap apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # RESETS
+# The tester holds every reset high through shift.
 set_input_delay -clock scan_clk 0.0 [get_ports {rst_core_n fb_rst_n tx_rst_n presetn}]
-# A reset port only clears the first two stages of its synchronizers. Bound
-# the route to under one clk_core period, as in functional mode.
-set resets [get_ports {rst_core_n fb_rst_n tx_rst_n presetn}]
-set_max_delay 1000.0 -ignore_clock_latency -from $resets
-# Assertion is asynchronous, so there is no hold check on the reset route.
-set_false_path -hold -from $resets
 
 # FUNCTIONAL DATA PINS
 # With scan_en high every scan flop loads SI, so its D pin captures nothing in
 # this mode. Hold on D would time only the functional crossings between the
 # four trees, which are asynchronous in functional mode and idle in shift.
+# Paths from the ports keep their hold check.
 # The scan shift simulation of the final netlist shifts every chain with these
 # paths live.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "direction == input && name == D"]

@@ -6,7 +6,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock M4-M7
 set rc_rules $platform/rcx_patterns.rules
-file mkdir $build/final
+file mkdir $build/eco
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $rc_rules
@@ -28,13 +28,12 @@ if {$setup_before < 0 || $hold_before < 0} {
 }
 
 # The router's patches are lost in extraction, so the layout is saved first.
-save_stage final
-write_verilog $build/final/$top.v
+save_stage eco
 
 # REPORTS
 extract_parasitics -ext_model_file $rc_rules
-report_checks -path_delay max -corner ss -group_path_count 20 -format end > $build/final/setup.txt
-report_checks -path_delay min -corner ff -group_path_count 20 -format end > $build/final/hold.txt
+report_checks -path_delay max -corner ss -group_path_count 20 -format end > $build/eco/setup.txt
+report_checks -path_delay min -corner ff -group_path_count 20 -format end > $build/eco/hold.txt
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

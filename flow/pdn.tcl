@@ -63,7 +63,9 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# The stacks from M5 to M8 stay under six cut rows, since the M6 and M7 pieces
+# of a stack as tall as the 1.6 um M8 strap break the M6 width limit (640 nm).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
@@ -74,17 +76,10 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# BUMP PADS
-set m9 [[ord::get_db_tech] findLayer M9]
-set half [expr {$pad_size / 2}]
-foreach {net x y} $bumps {
-    set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
-    odb::dbSBox_create $wire $m9 \
-        [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
-        [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}] STRIPE
-}
-
-# Sign-off feeds each rail at points on the M9 strap under each pad.
+# BUMPS AS FEED POINTS
+# The 16 um bump pads belong to the chip's top metal, and M9 allows no shape
+# wider than 2 um, so the block draws no pad. Sign-off feeds each rail at
+# points on the M9 strap under each pad.
 set sources [open $build/power_sources.toml w]
 puts $sources "# Written by flow/pdn.tcl from the bump pattern of the power grid."
 puts $sources "\[power\]"

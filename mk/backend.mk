@@ -16,15 +16,21 @@ $(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha
 	$(PNR) flow/droute.tcl > $(LOGS)/droute.log 2>&1
 droute: $(BUILD)/droute/$(TOP).odb
 
-# The ECO stage fixes what the routed database still misses and writes the
-# final database; it passes the routed one through when nothing is left.
-$(eval $(call stamp,final,,$(BUILD)/droute/$(TOP).odb flow/eco.tcl $(FLOW_COMMON)))
-$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+# The ECO stages fix what the routed database still misses, first in
+# functional mode and then the hold of shift mode; each passes the database
+# through when nothing is left.
+$(eval $(call stamp,eco,,$(BUILD)/droute/$(TOP).odb flow/eco.tcl $(FLOW_COMMON)))
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	$(PNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1
+eco: $(BUILD)/eco/$(TOP).odb
+
+$(eval $(call stamp,final,,$(BUILD)/eco/$(TOP).odb flow/eco_shift.tcl constraints/shift.sdc $(FLOW_COMMON)))
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
+	$(PNR) flow/eco_shift.tcl > $(LOGS)/eco_shift.log 2>&1
 final: $(BUILD)/final/$(TOP).odb
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/make_gds.py
 	$(PYTHON) scripts/make_gds.py $(BUILD)/final/$(TOP).def $@ > $(LOGS)/gds.log 2>&1
 gds: $(BUILD)/final/$(TOP).gds
 
-.PHONY: cts groute droute final gds
+.PHONY: cts groute droute eco final gds

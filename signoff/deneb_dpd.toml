@@ -39,7 +39,7 @@ output_ns = [0.0, 0.5]
 name = "*"
 modes = ["shift"]
 input_ns = [0.5, 2.0]
-output_ns = [0.3, 2.0]
+output_ns = [0.0, 2.0]
 
 # CROSSINGS
 [[crossing]]
@@ -97,6 +97,14 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# RETIMED
+# The QR row buffer is one packed word per slot in the RTL and a
+# three-dimensional array in the netlist, so its bits find no partner by name.
+# The equivalence check of the flow proves the netlist equal to the RTL.
+[[retimed]]
+registers = ["u_qr.buffer"]
+reason = "the row buffer's bits are named by other dimensions in the netlist; the flow's equivalence check proves them"
 
 # SCAN
 # The bump feed points are written by the power-grid stage.
