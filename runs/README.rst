@@ -58,6 +58,14 @@ reached, macros excluded.
      - 0 (4 edges over the adjusted capacity, with free tracks)
      - 0
      - 16,509
+   * - ``final_r2``
+     - routed, functional and shift ECO
+     - +35.1 (extracted)
+     - 0
+     - +9.2 functional, +9.9 shift (extracted, FF)
+     - 0 (1 edge over the adjusted capacity, with free tracks)
+     - 0
+     - 16,533 before the shift hold buffers
 
 Records:
 
@@ -69,3 +77,5 @@ Records:
   mirrored R RAMs' pins led to the M5 track rule of the floorplan.
 - ``final_r1.rst``: the first full run to the final database, with the
   clock trees, the routed repair and the first whole sign-off run.
+- ``final_r2.rst``: the run with that sign-off run's fixes, and the sign-off
+  groups re-run on it.
