@@ -43,8 +43,9 @@ set_output_delay {*}$tester -max 2000.0 [get_ports {tx_coef_data[*] tx_coef_addr
 set_output_delay {*}$tester -min 0.0 [get_ports {tx_coef_data[*] tx_coef_addr[*] tx_coef_strobe tx_coef_swap apb_prdata[*] apb_pready apb_pslverr irq}]
 
 # RESETS
-# The tester holds every reset high through shift.
-set_input_delay -clock scan_clk 0.0 [get_ports {rst_core_n fb_rst_n tx_rst_n presetn}]
+# The tester holds every reset high through shift, like the other inputs.
+set_input_delay {*}$tester -max 2000.0 [get_ports {rst_core_n fb_rst_n tx_rst_n presetn}]
+set_input_delay {*}$tester -min 500.0 [get_ports {rst_core_n fb_rst_n tx_rst_n presetn}]
 
 # FUNCTIONAL DATA PINS
 # With scan_en high every scan flop loads SI, so its D pin captures nothing in
