@@ -47,25 +47,25 @@ foreach clock [all_clocks] {
 }
 
 # POWER
-# The grid analysis adds a set instance power to the instance's Liberty
-# power, so each SRAM is set to 3 mW less its own Liberty figure.
+# Each SRAM draws 3 mW on top of its own Liberty power. A power set on an
+# instance replaces its Liberty power in the grid analysis, so each SRAM is
+# set to the sum.
 set srams [get_cells -filter "ref_name =~ fake*"]
 if {[llength $srams] != 9} { fail "expected 9 SRAM instances, found [llength $srams]" }
 set scene [sta::cmd_scene]
-set sram_liberty 0.0
 foreach sram $srams {
-    set liberty_power [lindex [sta::instance_power $sram $scene] 3]
-    set sram_liberty [expr {$sram_liberty + $liberty_power}]
-    set_pdnsim_inst_power -inst [get_full_name $sram] -power [expr {$sram_power - $liberty_power}]
+    set liberty_sram [lindex [sta::instance_power $sram $scene] 3]
+    set_pdnsim_inst_power -inst [get_full_name $sram] -power [expr {$liberty_sram + $sram_power}]
 }
 
 report_power -digits 6
 set design_power [sta::design_power $scene]
-set cell_power [expr {[lindex $design_power 3] - [lindex $design_power 19]}]
-set power_mw [expr {1e3 * ($cell_power + [llength $srams] * $sram_power)}]
-set grid_expected [expr {$cell_power + [llength $srams] * $sram_power - $sram_liberty}]
-puts [format "Estimated power: %.2f mW (cells %.2f mW, SRAMs %d x %.1f mW in place of %.2f mW from Liberty)" \
-    $power_mw [expr {1e3 * $cell_power}] [llength $srams] [expr {1e3 * $sram_power}] [expr {1e3 * $sram_liberty}]]
+set liberty_power [lindex $design_power 3]
+set sram_liberty [lindex $design_power 19]
+set power_mw [expr {1e3 * ($liberty_power + [llength $srams] * $sram_power)}]
+set grid_expected [expr {$liberty_power + [llength $srams] * $sram_power}]
+puts [format "Estimated power: %.2f mW (cells %.2f mW, SRAMs %.2f mW from Liberty and %d x %.1f mW on top)" \
+    $power_mw [expr {1e3 * ($liberty_power - $sram_liberty)}] [expr {1e3 * $sram_liberty}] [llength $srams] [expr {1e3 * $sram_power}]]
 
 # GRID RESISTANCE
 # The platform gives no M8 and M9 resistance. These are the extraction
