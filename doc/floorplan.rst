@@ -184,13 +184,16 @@ Power grid
 ----------
 
 The chip lands a VDD bump and a VSS bump every 50 um in each direction, the
-VSS bumps offset by 25 um in both. The first VDD bump is 12.5 um inside the
-core corner, which gives 15 VDD and 12 VSS bumps on the present core (a bump
-must fit inside the core). The 16 um bump pads belong to the chip's top
+VSS bumps offset by 25 um in both. The pattern is centred on the core: the
+first VDD bump is 9.46 um inside the core's west edge and 18.90 um inside its
+south edge, which gives 15 VDD and 15 VSS bumps on the present core (a bump
+must fit inside the core), and leaves the outermost bumps of both rails
+equally far from the edges. The 16 um bump pads belong to the chip's top
 metal, since M9 allows no shape wider than 2 um, so the block draws no pad.
-Sign-off feeds each rail at five points, 3 um apart, on the M9 strap under
-each bump. The power-grid stage writes them to ``build/power_sources.toml``,
-and ``signoff/power_sources.toml`` is its committed copy.
+Sign-off feeds each rail at five points, 3 um apart, on each of the four M9
+straps under each bump. The power-grid stage writes them to
+``build/power_sources.toml``, and ``signoff/power_sources.toml`` is its
+committed copy.
 
 .. list-table::
    :header-rows: 1
@@ -206,22 +209,26 @@ and ``signoff/power_sources.toml`` is its committed copy.
        over the QR cluster (offset 3.45 um)
      - 0.12 um
    * - M6
-     - straps
-     - 0.288 um, 5.4 um
+     - straps, halfway between the M8 straps
+     - 0.288 um, 10 um per net, VDD and VSS 5 um apart
    * - M7
      - no straps; only the via stacks from M5 to M8
      -
    * - M8
-     - one strap of each net through every bump row, and a second set
-       12.5 um from those rows
-     - 1.6 um, straps of one net in pairs 12.5 um apart, a pair every 50 um
+     - one strap of each net every 10 um, through every bump row of its net
+     - 1.6 um, 10 um per net, VDD and VSS 5 um apart
    * - M9
-     - one strap of each net through every bump column
-     - 1.6 um, 50 um per net, 25 um apart
+     - four straps of a net under each bump column, 4 um apart, and one more
+       of each net between the columns
+     - 1.6 um, six straps of each net every 50 um
 
-The second M8 set is there because pdngen leaves out a stack from M5 to M8
-wherever an M6 strap of the other net runs under the M8 strap. With one set,
-VSS had 56 stacks against 112 on VDD; with two, 168 and 224.
+The M6 straps lie halfway between the M8 straps because pdngen leaves out a
+stack from M5 to M8 wherever an M6 strap lies under the M8 strap in its way.
+With the M6 pitch of 5.4 um that ``final_r3`` used, seven of the 16 VDD M8
+straps had no stack at all. Now every crossing of an M5 and an M8 strap of
+one net has one: 896 stacks on each net, against 224 on VDD and 168 on VSS
+in ``final_r3``. pdngen also drops an M9 strap that stands 2 um or less from
+the next, so the straps under a pad are 4 um apart.
 
 Every M5 strap lies between two M7 stripes, so the stacks from M5 to M8 (V5,
 V6 and V7) stay off the reserved tracks. The stacks use a cut pitch of
@@ -240,10 +247,10 @@ signal layer and the scan chains. We also checked in the grid's DEF that every
 V6 and V7 cut lies outside the M7 stripes. Sign-off's ``ir`` check could not run on ``final_r3``, because its
 activity simulation fails (README, Status). The own estimate
 (``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT with a
-vectorless activity and each SRAM at 3 mW, 93.1 mW in all) gives 12.4% on
-VDD and 24.6% on VSS, far over the 3% limit. The worst VDD drop lies in the
-south-east corner, east of the last VDD M9 strap (x = 213.58 um), and the
-worst VSS bounce in the north-east, beyond the last VSS bump. The bumps that
-do not fit inside the core, and the corners they leave unfed, are the first
-suspects, but the model (source size, M8 and M9 resistance, the SRAM power)
-has not been checked against another solver, so the grid is open.
+vectorless activity and each SRAM at its Liberty power plus 3 mW, 125.7 mW
+in all) gives 5.57% on VDD and 3.26% on VSS on the present grid (run
+``grid_r1``, ``runs/grid_r1.rst``), against 15.9% and 35.4% on the grid of
+``final_r3``. Both rails still miss the 3% limit. The worst VDD drop lies
+beside the two R RAMs on the east edge, 15 um east of the last VDD M9 strap,
+so the grid stays open. The estimate's model has not been checked against
+another solver.

@@ -261,13 +261,13 @@ Power pins and bumps
 --------------------
 
 ``VDD`` and ``VSS`` are the block's only supplies (0.63 V at SS). Their pins
-are the vertical M9 straps, 1.6 um wide, one of each net every 50 um, which
-the abstract lists as pin shapes. The block draws no bump pad, because M9
-allows no shape wider than 2 um. The chip lands its bumps and their 16 um
-pads on the straps at the centres below. VDD bumps repeat every 50 um in x
-and y from the first, which is 12.5 um inside the core's lower-left corner,
-and VSS bumps are offset 25 um from them in both directions. A bump must
-fit inside the core, so the last VSS strap (x = 238.58 um) has none.
+are the vertical M9 straps, 1.6 um wide, six of each net every 50 um: four
+under each bump column, 4 um apart, and one of each net between the columns.
+The abstract lists them as pin shapes. The block draws no bump pad, because
+M9 allows no shape wider than 2 um. The chip lands its bumps and their 16 um
+pads on the four straps at the centres below. VDD bumps repeat every 50 um in
+x and y from the first, and VSS bumps are offset 25 um from them in both
+directions. The pattern is centred on the core, each pad inside it.
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +277,18 @@ fit inside the core, so the last VSS strap (x = 238.58 um) has none.
      - bump centres y (um, die)
      - bumps
    * - VDD
-     - 13.58, 63.58, 113.58, 163.58, 213.58
-     - 13.58, 63.58, 113.58
+     - 10.54, 60.54, 110.54, 160.54, 210.54
+     - 19.98, 69.98, 119.98
      - 15
    * - VSS
-     - 38.58, 88.58, 138.58, 188.58
-     - 38.58, 88.58, 138.58
-     - 12
+     - 35.54, 85.54, 135.54, 185.54, 235.54
+     - 44.98, 94.98, 144.98
+     - 15
+
+The table is the grid stage's bump pattern (``flow/pdn.tcl``); the views of
+``final_r3`` still hold the earlier pattern of 15 VDD and 12 VSS bumps, one
+strap of each net every 50 um, until the views are written again from the
+present grid.
 
 The block's static IR drop limit of 3% per rail is measured from these bumps,
 with each SRAM at 3 mW. The drop of the chip's bumps and package comes on top

@@ -16,19 +16,33 @@ set_voltage_domain -power VDD -ground VSS
 
 # BUMPS
 # The chip lands a VDD and a VSS bump every 50 um each way, VSS offset by
-# half a pitch in both directions, each on a 16 um pad of M9.
+# half a pitch in both directions, each on a 16 um pad of M9. A pad must lie
+# inside the core, and the pattern is centred on the core, so that the
+# outermost bumps of both rails stand equally far from the edges.
 set bump_pitch 50.0
-set bump_offset 12.5
+set bump_shift [expr {$bump_pitch / 2}]
 set pad_size 16.0
 set strap_width 1.6
+proc bump_origin {length} {
+    global bump_pitch bump_shift pad_size
+    set count [expr {int(floor(($length - $pad_size - $bump_shift) / $bump_pitch)) + 1}]
+    set span [expr {$bump_shift + ($count - 1) * $bump_pitch}]
+    return [expr {round(100.0 * ($length - $span) / 2) / 100.0}]
+}
+set bump_x [bump_origin [expr {$x1 - $x0}]]
+set bump_y [bump_origin [expr {$y1 - $y0}]]
 set bumps {}
-foreach {net shift} {VDD 0.0 VSS 25.0} {
-    for {set x [expr {$x0 + $bump_offset + $shift}]} {$x + $pad_size / 2 <= $x1} {set x [expr {$x + $bump_pitch}]} {
-        for {set y [expr {$y0 + $bump_offset + $shift}]} {$y + $pad_size / 2 <= $y1} {set y [expr {$y + $bump_pitch}]} {
+foreach {net shift} [list VDD 0.0 VSS $bump_shift] {
+    for {set x [expr {$x0 + $bump_x + $shift}]} {$x + $pad_size / 2 <= $x1} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$y0 + $bump_y + $shift}]} {$y + $pad_size / 2 <= $y1} {set y [expr {$y + $bump_pitch}]} {
             lappend bumps $net $x $y
         }
     }
 }
+# Four M9 straps of a net run under each pad, 4 um apart, so that the pad
+# feeds all four and M9 carries four times the current of one strap. pdngen
+# drops a strap that stands 2 um or less from the next.
+set pad_straps {-6.0 -2.0 2.0 6.0}
 
 # CORE GRID
 define_pdn_grid -name core -pins {M9}
@@ -44,20 +58,35 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch \
     -offset [expr {$qr_start + 3.45}] -number_of_straps $qr_sets
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 and M8 run a strap of each net every 10 um, VDD and VSS alternating
+# 5 um apart. A VDD M8 strap so passes through every VDD bump row and a VSS
+# strap through every VSS bump row. The M6 straps lie halfway between the M8
+# straps, so that no M6 strap runs under an M8 strap: pdngen leaves out a
+# stack from M5 to M8 wherever an M6 strap of either net lies in its way.
+# Every crossing of an M5 and an M8 strap of one net then gets its stack, and
+# the M5 straps carry current at most 5 um to a stack. M9 carries power
+# alone, in the four straps under each pad, through every bump column.
+# pdngen places a strap's centre at the offset from the core's corner.
+set m8_pitch 10.0
+set m8_first [expr {fmod($bump_y, $m8_pitch) - $m8_pitch / 2}]
+if {$m8_first < $strap_width / 2} { set m8_first [expr {$m8_first + $m8_pitch / 2}] }
+set m8_starts [expr {abs(fmod($bump_y - $m8_first, $m8_pitch)) < 0.01 ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m8_pitch / 2 - 0.288}] \
+    -pitch $m8_pitch -offset [expr {$m8_first + $m8_pitch / 4}] -starts_with $m8_starts
 
-# M8 and M9 carry power alone, one strap of each net through every bump.
-set strap_offset [expr {$bump_offset - $strap_width / 2}]
-set strap_spacing [expr {$bump_pitch / 2 - $strap_width}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-    -offset $strap_offset -starts_with POWER
-# A second M8 set halfway between the bump rows doubles the stacks down to M5.
-# Each M8 strap loses the stacks where an M6 strap of the other net lies
-# under it, and with one set VSS kept only half as many stacks as VDD.
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-    -offset [expr {$strap_offset + $bump_pitch / 4}] -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
-    -offset $strap_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] \
+    -pitch $m8_pitch -offset $m8_first -starts_with $m8_starts
+foreach step $pad_straps {
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_shift - $strap_width}] \
+        -pitch $bump_pitch -offset [expr {$bump_x + $step}] -starts_with POWER
+}
+# Between the pads of a VDD and a VSS column, one more M9 strap of each net,
+# the VDD strap nearer the VDD column, carries current to the rows between
+# the bumps.
+foreach {step first} {10.5 POWER 14.5 GROUND} {
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_shift - $strap_width}] \
+        -pitch $bump_pitch -offset [expr {$bump_x + $step}] -starts_with $first
+}
 
 # Cut pitches keep the V6 and V8 arrays at the spacing of the rule deck.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -79,7 +108,7 @@ pdngen
 # BUMPS AS FEED POINTS
 # The 16 um bump pads belong to the chip's top metal, and M9 allows no shape
 # wider than 2 um, so the block draws no pad. Sign-off feeds each rail at
-# points on the M9 strap under each pad.
+# points on the four M9 straps under each pad.
 set sources [open $build/power_sources.toml w]
 puts $sources "# Written by flow/pdn.tcl from the bump pattern of the power grid."
 puts $sources "\[power\]"
@@ -87,8 +116,10 @@ foreach net {VDD VSS} {
     set points {}
     foreach {bump_net x y} $bumps {
         if {$bump_net ne $net} continue
-        foreach step {-6 -3 0 3 6} {
-            lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+        foreach strap $pad_straps {
+            foreach step {-6 -3 0 3 6} {
+                lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $strap}] [expr {$y + $step}]]
+            }
         }
     }
     puts $sources "sources.$net = \[[join $points {, }]\]"

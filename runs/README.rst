@@ -74,6 +74,14 @@ reached, macros excluded.
      - 0 (1 edge over the adjusted capacity, with free tracks)
      - 0 (sign-off DRC: no marker judged)
      - 16,398 (sign-off's cell area)
+   * - ``grid_r1``
+     - routed, functional and shift ECO, with the reworked power grid
+     - +39.7 (extracted)
+     - 0
+     - +9.0 functional, +10.2 shift (extracted, FF)
+     - 0 (6 edges over the adjusted capacity, with free tracks)
+     - 0
+     - not read
 
 Records:
 
@@ -90,3 +98,5 @@ Records:
 - ``final_r3.rst``: the same layout rebuilt from a fresh clone, the whole
   sign-off run with its record (``signoff.csv``), and the two faults of the
   sign-off command that keep it open.
+- ``grid_r1.rst``: the power grid's faults found in the IR estimate's map,
+  the reworked grid and its figures.
