@@ -51,30 +51,58 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # M5 straps sit where the M7 stripes leave room, because the stacks from M5
 # to M8 must stay outside the reserved tracks. Two sets run everywhere and a
-# third over the QR cluster.
+# third over the QR cluster, up to the core's east edge.
+set m5_pair 0.312
 set qr_start [expr {ceil(($capture_band_end) / $m7_stripe_pitch) * $m7_stripe_pitch}]
-set qr_sets [expr {int(($x1 - $x0 - $qr_start) / $m7_stripe_pitch)}]
+set qr_sets [expr {int(($x1 - $x0 - $qr_start - 3.45 - $m5_pair) / $m7_stripe_pitch) + 1}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch -offset 5.4
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch \
     -offset [expr {$qr_start + 3.45}] -number_of_straps $qr_sets
-# M6 and M8 run a strap of each net every 10 um, VDD and VSS alternating
-# 5 um apart. A VDD M8 strap so passes through every VDD bump row and a VSS
-# strap through every VSS bump row. The M6 straps lie halfway between the M8
-# straps, so that no M6 strap runs under an M8 strap: pdngen leaves out a
-# stack from M5 to M8 wherever an M6 strap of either net lies in its way.
-# Every crossing of an M5 and an M8 strap of one net then gets its stack, and
-# the M5 straps carry current at most 5 um to a stack. M9 carries power
-# alone, in the four straps under each pad, through every bump column.
-# pdngen places a strap's centre at the offset from the core's corner.
-set m8_pitch 10.0
+# An R RAM draws its Liberty power and 3 mW on 8.36 x 33.6 um, several times
+# the logic's density, and its M4 supply bars reach the grid only through the
+# M5 straps over it. Each R RAM gets four more M5 pairs, between the three
+# sets, in each stripe period's free part that it covers.
+set free_width [expr {$m7_stripe_pitch - $m7_stripe_width}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu) - $x0}]
+    set right [expr {[$box xMax] / double($dbu) - $x0}]
+    for {set period [expr {floor($left / $m7_stripe_pitch) * $m7_stripe_pitch}]} {$period < $right} {set period [expr {$period + $m7_stripe_pitch}]} {
+        foreach step {0.45 2.45 4.4 6.35} {
+            set offset [expr {$period + $step}]
+            if {$offset < $left || $offset + $m5_pair > $right || $step + $m5_pair > $free_width} continue
+            add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch \
+                -offset $offset -number_of_straps 1
+        }
+    }
+}
+
+# M8 runs 2 um straps, its widest, alternating VDD and VSS. The bump rows of
+# one net are 50 um apart and those of the two nets 25 um, so a strap of each
+# net every 50/7 um (7.14 um), the two nets 3.57 um apart, puts a VDD strap
+# through every VDD bump row and a VSS strap through every VSS bump row, and
+# leaves the 1 um that M8's rule asks between wide straps. The M6 straps lie
+# halfway between the M8 straps, so that no M6 strap runs under an M8 strap:
+# pdngen leaves out a stack from M5 to M8 wherever an M6 strap of either net
+# lies in its way. Every crossing of an M5 and an M8 strap of one net then
+# gets its stack. M9 carries power alone, in the four
+# straps under each pad, through every bump column. pdngen places a strap's
+# centre at the offset from the core's corner.
+set m8_width 2.0
+set m8_pitch [expr {$bump_pitch / 7.0}]
 set m8_first [expr {fmod($bump_y, $m8_pitch) - $m8_pitch / 2}]
-if {$m8_first < $strap_width / 2} { set m8_first [expr {$m8_first + $m8_pitch / 2}] }
-set m8_starts [expr {abs(fmod($bump_y - $m8_first, $m8_pitch)) < 0.01 ? "POWER" : "GROUND"}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m8_pitch / 2 - 0.288}] \
+if {$m8_first < $m8_width / 2} { set m8_first [expr {$m8_first + $m8_pitch / 2}] }
+set m8_phase [expr {fmod($bump_y - $m8_first, $m8_pitch)}]
+set m8_starts [expr {($m8_phase < 0.01 || $m8_pitch - $m8_phase < 0.01) ? "POWER" : "GROUND"}]
+# M6 carries signals as well: its straps stay 288 nm wide, since 544 nm
+# straps at this pitch took 13% of M6's routing resource.
+set m6_width 0.288
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m8_pitch / 2 - $m6_width}] \
     -pitch $m8_pitch -offset [expr {$m8_first + $m8_pitch / 4}] -starts_with $m8_starts
 
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset $m8_first -starts_with $m8_starts
 foreach step $pad_straps {
     add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$bump_shift - $strap_width}] \
@@ -93,7 +121,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The stacks from M5 to M8 stay under six cut rows, since the M6 and M7 pieces
-# of a stack as tall as the 1.6 um M8 strap break the M6 width limit (640 nm).
+# of a stack as tall as the M8 strap break the M6 width limit (640 nm).
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 6 -max_columns 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
