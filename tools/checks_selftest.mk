@@ -15,8 +15,9 @@ endif
 
 .PHONY: selftest-scan-shift selftest-reset-xprop
 
-# The bench files come from gen_scan_bench.py under $(SELFTEST)/scan_shift.
-selftest-scan-shift: CHECKS = $(SELFTEST)/scan_shift
+# The bench files come from gen_scan_bench.py under $(SELFTEST)/scan_shift, or
+# under CHECKS_DIR where one is given.
+selftest-scan-shift: CHECKS = $(or $(CHECKS_DIR),$(SELFTEST)/scan_shift)
 selftest-scan-shift:
 	@rm -f $(CHECKS)/scan_shift.log $(CHECKS)/scan_shift.result
 	-$(SELFTEST_PIN) $(SCAN_SHIFT_SIM) > $(CHECKS)/scan_shift.log 2>&1; echo "exit $$?" >> $(CHECKS)/scan_shift.log
