@@ -117,6 +117,24 @@ def scan_shift(args):
     write(args.out, text)
 
 
+# SCAN ORDER
+# A copy of the chain list with 16 flops in the middle of chain 19 listed in
+# reverse order. The netlist is unchanged, so only the order check can see it.
+def scan_order(args):
+    lines = open(args.chains).read().split("\n")
+    start = lines.index(next(line for line in lines if re.match(r"chain 19 ", line)))
+    end = next((index for index in range(start + 1, len(lines)) if lines[index].startswith("chain ")), len(lines))
+    flops = [index for index in range(start + 1, end) if lines[index].strip()]
+    if len(flops) < 32:
+        sys.exit("chain 19 has %d flops" % len(flops))
+    middle = flops[len(flops) // 2 - 8:len(flops) // 2 + 8]
+    reordered = [lines[index] for index in reversed(middle)]
+    for index, line in zip(middle, reordered):
+        lines[index] = line
+    print("chain 19: places %d to %d listed in reverse" % (middle[0] - start - 1, middle[-1] - start - 1))
+    write(args.out, "\n".join(lines))
+
+
 # GATE SIM
 # A netlist copy with the D pin of one QR operand flop tied low.
 def gate_sim(args):
@@ -161,7 +179,7 @@ def pending_rows(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["vt_share", "outline", "m7_reserve", "floorplan", "scan_shift",
-                                         "reset_xprop", "pending_rows", "gate_sim"])
+                                         "scan_order", "reset_xprop", "pending_rows", "gate_sim"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", help="file or folder that the bad input is copied from")
     parser.add_argument("--chains", help="scan chain list")

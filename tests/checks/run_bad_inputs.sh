@@ -8,7 +8,7 @@ CPUS=${SELFTEST_CPUS:-13-14}
 PIN="taskset -c $CPUS"
 OPENROAD=${OPENROAD:-openroad}
 FINAL_DEF=$BUILD/final/deneb_dpd.def
-ALL="lane_table clock_report vt_share outline m7_reserve scan_shift reset_xprop gate_sim check_floorplan pending_rows"
+ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim check_floorplan pending_rows"
 CHECKS=${*:-$ALL}
 missed=0
 
@@ -128,6 +128,20 @@ for check in $CHECKS; do
         rm -f "$dir/deneb_dpd.v"
         verdict scan_shift "$status" "$(first_line "$dir/scan_shift.result")" "$dir/scan_shift.log" \
             "MISMATCH chain 19 " "^MISMATCH"
+        ;;
+    scan_order)
+        dir=$(fresh scan_order)
+        status=0
+        if $PIN python3 tests/checks/bad_inputs.py scan_order --chains "$BUILD/scan_chains.txt" \
+                --out "$dir/scan_chains.txt" > "$dir/check.log" 2>&1 &&
+           $PIN python3 tests/scan/gen_scan_bench.py --netlist "$BUILD/final/deneb_dpd.v" --chains "$dir/scan_chains.txt" \
+                --out "$dir/scan" >> "$dir/check.log" 2>&1; then
+            make --no-print-directory -f tools/checks_selftest.mk selftest-scan-shift BUILD="$BUILD" SELFTEST="$OUT" \
+                CHECKS_DIR="$dir" SELFTEST_PIN="$PIN" >> "$dir/check.log" 2>&1
+            grep -q '^exit 0$' "$dir/scan_shift.log" || status=1
+        fi
+        verdict scan_order "$status" "$(first_line "$dir/scan_shift.result")" "$dir/scan_shift.log" \
+            "ORDER chain 19 " "^ORDER\|^MISMATCH"
         ;;
     reset_xprop)
         dir=$(fresh reset_xprop)

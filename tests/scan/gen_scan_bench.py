@@ -78,12 +78,26 @@ def main():
                 sys.exit("chain %d: %s is a %s, not a scan flop" % (chain["index"], name, cell))
             stages.append(cell.startswith("SDFL"))
         rows.append((chain["length"], chain_delay(stages), chain["length"] % 2))
+        chain["stages"] = stages
 
     os.makedirs(os.path.join(args.out, "cells"), exist_ok=True)
     with open(os.path.join(args.out, "scan_chains.svh"), "w") as header:
         header.write("localparam int CHAIN_LENGTH [%d] = '{%s};\n" % (CHAINS, ", ".join(str(row[0]) for row in rows)))
         header.write("localparam int CHAIN_DELAY [%d] = '{%s};\n" % (CHAINS, ", ".join(str(row[1]) for row in rows)))
         header.write("localparam bit CHAIN_INVERTS [%d] = '{%s};\n" % (CHAINS, ", ".join(str(row[2]) for row in rows)))
+
+    # CHAIN ORDER
+    # Each flop's QN is read once the chains have filled. Stage k of a chain
+    # holds the bit driven chain_delay(stages[:k + 1]) cycles earlier, and its
+    # QN is that bit inverted k + 1 times, so a flop in another place than
+    # the chain list gives shows a wrong bit unless the pattern happens to
+    # repeat there.
+    with open(os.path.join(args.out, "scan_order.svh"), "w") as order:
+        order.write("// Written by tests/scan/gen_scan_bench.py from the chain list.\n")
+        for chain in chains:
+            for position, name in enumerate(chain["flops"]):
+                delay = chain_delay(chain["stages"][:position + 1])
+                order.write("check_stage(%d, %d, %d, u_dut.\\%s .QN);\n" % (chain["index"], position, delay, name))
 
     # CELL MODELS
     # The kit's models are named for RVT only; the netlist uses LVT and SLVT.

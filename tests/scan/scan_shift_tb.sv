@@ -1,4 +1,6 @@
-// Shifts a pattern through every scan chain of the netlist and checks it at scan_out.
+// Shifts a pattern through every scan chain of the netlist, checks it at
+// scan_out, and then checks that every flop holds the bit of its place in the
+// chain list.
 `timescale 1ns/10ps
 module scan_shift_tb;
 
@@ -7,6 +9,7 @@ module scan_shift_tb;
   localparam int CHAINS = 20;
   localparam real PERIOD = 10.0;   // 100 MHz shift clock
   localparam int CHECKED = 96;     // pattern bits compared after each chain has filled
+  localparam int ORDER_CYCLES = 8; // cycles in which every flop is checked
 
   logic        scan_clk = 1'b0;
   logic [19:0] scan_in = '0;
@@ -15,6 +18,24 @@ module scan_shift_tb;
   int          errors = 0;
   int          compared = 0;
   int          longest = 0;
+  int          order_errors = 0;
+  int          order_checked = 0;
+  int          last_cycle = 0;
+
+  // CHAIN ORDER
+  // The flop at place k of a chain holds the bit driven delay cycles before
+  // last_cycle's, and its QN shows it inverted k + 1 times.
+  task automatic check_stage(int chain, int place, int delay, logic qn);
+    logic expected;
+    expected = pattern[last_cycle - delay][chain] ^ ((place + 1) % 2 == 1);
+    order_checked++;
+    if (qn !== expected) begin
+      order_errors++;
+      if (order_errors <= 20) begin
+        $display("ORDER chain %0d place %0d cycle %0d: QN %b, expected %b", chain, place, last_cycle, qn, expected);
+      end
+    end
+  endtask
 
   // DUT
   deneb_dpd u_dut (
@@ -82,6 +103,13 @@ module scan_shift_tb;
       scan_in = bits;
       pattern.push_back(bits);
       #(PERIOD - 2);
+      // In the last ORDER_CYCLES cycles every chain has filled, and every
+      // flop is checked against its place in the chain list. A flop in
+      // another place shows the wrong bit in about half of these cycles.
+      if (cycle >= longest + CHECKED - ORDER_CYCLES) begin
+        last_cycle = cycle;
+        `include "scan_order.svh"
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= CHAIN_DELAY[chain] && cycle < CHAIN_DELAY[chain] + CHECKED) begin
           expected = pattern[cycle - CHAIN_DELAY[chain]][chain] ^ CHAIN_INVERTS[chain];
@@ -96,10 +124,12 @@ module scan_shift_tb;
       end
     end
 
-    if (errors != 0 || compared != CHAINS * CHECKED) begin
-      $error("FAIL scan shift: %0d mismatches in %0d compared bits", errors, compared);
+    if (errors != 0 || compared != CHAINS * CHECKED || order_errors != 0 || order_checked == 0) begin
+      $error("FAIL scan shift: %0d mismatches in %0d compared bits, %0d of %0d flop readings out of chain order",
+             errors, compared, order_errors, order_checked);
     end else begin
-      $display("PASS scan shift: %0d chains, %0d bits compared, longest chain delay %0d cycles", CHAINS, compared, longest);
+      $display("PASS scan shift: %0d chains, %0d bits compared, longest chain delay %0d cycles, %0d flops in chain order in %0d cycles",
+               CHAINS, compared, longest, order_checked / ORDER_CYCLES, ORDER_CYCLES);
     end
     $finish;
   end
