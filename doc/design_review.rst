@@ -95,8 +95,12 @@ First review
      - medium
      - Bump pads modelled by their footprint on M9, M8 and M9 straps through
        every bump, denser M5 and M6 over the QR cluster, drop checked from the
-       first placement.
-     - signoff ir on each layout (``runs/``)
+       first placement. The grid was reworked twice after the drop map: M8
+       straps 2 um wide every 7.14 um a net, and four more M5 pairs over each
+       R RAM.
+     - signoff ir on each layout (open: it gets no activity, README Status);
+       the own estimate ``ir_estimate`` in ``make checks`` stands in
+       (``runs/grid_r1.rst``, ``runs/grid_r2.rst``)
    * - R10
      - 1,024 residual words alone fill the 4 KB APB map.
      - medium

@@ -12,7 +12,7 @@ until the outline is frozen. The figures quoted are those of the netlist of run
 Size
 ----
 
-We size the core from the synthesized area at a starting utilization of 52%,
+The core is sized from the synthesized area at a starting utilization of 52%,
 counting standard cells and macros over the core, and a width of 1.5 times
 the height.
 
@@ -176,9 +176,9 @@ Routing layers
 Signals route on M2 to M7 (pins on M1 are reached from M2). One third of the
 M7 tracks are left to the chip: vertical routing blockages 3.6 um wide every
 10.8 um across the whole core height. That is 56 of every 168 M7 tracks at the
-0.064 um pitch, 22 stripes and 32.5% of the core width. The stripe pitch is
-twice the 5.4 um pitch of the standard-cell straps below, so the grid's via
-stacks fit between the stripes.
+0.064 um pitch, 22 stripes and 32.5% of the core width. Every M5 strap of
+the grid that gets a stack to M8 lies in the free 6.96 um of a stripe period,
+so the stacks stay off the stripes.
 
 Power grid
 ----------
@@ -206,29 +206,44 @@ committed copy.
      - 0.018 um, every row
    * - M5
      - straps, two pairs every 10.8 um (offsets 1.5 and 5.4 um), a third pair
-       over the QR cluster (offset 3.45 um)
+       over the QR cluster to the core's east edge (offset 3.45 um), and four
+       more pairs over each R RAM (offsets 0.45, 2.45, 4.4 and 6.35 um in
+       each stripe period that it covers)
      - 0.12 um
    * - M6
      - straps, halfway between the M8 straps
-     - 0.288 um, 10 um per net, VDD and VSS 5 um apart
+     - 0.288 um, 50/7 um (7.14 um) per net, VDD and VSS 3.57 um apart
    * - M7
      - no straps; only the via stacks from M5 to M8
      -
    * - M8
-     - one strap of each net every 10 um, through every bump row of its net
-     - 1.6 um, 10 um per net, VDD and VSS 5 um apart
+     - one strap of each net every 50/7 um, through every bump row of its net
+     - 2.0 um (M8's widest), 7.14 um per net, VDD and VSS 3.57 um apart
    * - M9
      - four straps of a net under each bump column, 4 um apart, and one more
        of each net between the columns
      - 1.6 um, six straps of each net every 50 um
 
-The M6 straps lie halfway between the M8 straps because pdngen leaves out a
-stack from M5 to M8 wherever an M6 strap lies under the M8 strap in its way.
-With the M6 pitch of 5.4 um that ``final_r3`` used, seven of the 16 VDD M8
-straps had no stack at all. Now every crossing of an M5 and an M8 strap of
-one net has one: 896 stacks on each net, against 224 on VDD and 168 on VSS
-in ``final_r3``. pdngen also drops an M9 strap that stands 2 um or less from
-the next, so the straps under a pad are 4 um apart.
+The bump rows of one net are 50 um apart and those of the two nets 25 um, so
+an M8 pitch of 50/7 um per net puts a VDD strap through every VDD bump row
+and a VSS strap through every VSS bump row, and leaves between the 2 um
+straps the 1 um that M8's spacing rule asks for wide metal. The M6 straps lie
+halfway between the M8 straps because pdngen leaves out a stack from M5 to
+M8 wherever an M6 strap lies under the M8 strap in its way. With the M6
+pitch of 5.4 um that ``final_r3`` used, seven of the 16 VDD M8 straps had no
+stack at all. Now every crossing of an M5 and an M8 strap of one net has one:
+1,449 stacks on each net, against 896 in ``grid_r1`` and 224 on VDD and 168
+on VSS in ``final_r3``. pdngen also drops an M9 strap that stands 2 um or less
+from the next, so the straps under a pad are 4 um apart. The M6 straps stay
+288 nm wide, because M6 carries signals too: 544 nm straps at this pitch
+took 13% of M6's routing resource and left 75 tracks of global-route
+overflow (``runs/grid_r2.rst``).
+
+An R RAM draws its Liberty power and 3 mW on 8.36 x 33.6 um, several times
+the logic's power density, so each gets four more M5 pairs, and with them
+more stacks, over its M4 supply bars. The grid script finds the R RAMs by
+their master and places the pairs only in the free part of each M7 stripe
+period.
 
 Every M5 strap lies between two M7 stripes, so the stacks from M5 to M8 (V5,
 V6 and V7) stay off the reserved tracks. The stacks use a cut pitch of
@@ -243,14 +258,18 @@ What was checked
 ``scripts/check_floorplan.py`` holds the placed and stitched DEF to these
 rules: utilization at the floorplan, the outline, macro orientation, grid,
 overlap and the west strip, the halos, the pin edges, the M7 share, the top
-signal layer and the scan chains. We also checked in the grid's DEF that every
-V6 and V7 cut lies outside the M7 stripes. Sign-off's ``ir`` check could not run on ``final_r3``, because its
-activity simulation fails (README, Status). The own estimate
+signal layer and the scan chains. A short script over the final DEF of run
+``grid_r2`` found every V6 and V7 cut of the grid outside the M7 stripes
+(the script is not kept; sign-off's routing and DRC checks read the same
+layout). Sign-off's ``ir`` check gives no figure, because its activity
+simulation fails (README, Status). The own estimate
 (``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT with a
 vectorless activity and each SRAM at its Liberty power plus 3 mW, 125.7 mW
-in all) gives 5.57% on VDD and 3.26% on VSS on the present grid (run
-``grid_r1``, ``runs/grid_r1.rst``), against 15.9% and 35.4% on the grid of
-``final_r3``. Both rails still miss the 3% limit. The worst VDD drop lies
-beside the two R RAMs on the east edge, 15 um east of the last VDD M9 strap,
-so the grid stays open. The estimate's model has not been checked against
-another solver.
+in all, about 3.2 W/mm2 against the plan's 1.8) gives IR_FIGURES on the
+present grid (run ``grid_r2``, ``runs/grid_r2.rst``), against 5.57% and 3.26%
+in ``grid_r1`` and 15.9% and 35.4% on the grid of ``final_r3``. The worst
+drop lies on the two east R RAMs. The estimate uses no activity of the
+workload: the four-state simulator's value dump of the netlist's nets did
+not finish a 200 ns window in five minutes, so the workload's own power was
+not measured. The estimate's model has not been checked against another
+solver.

@@ -67,7 +67,7 @@ Notes on the views:
 - The model's ``area`` is the sum of the block's cell areas, not its
   outline. Take the size from the LEF.
 - The model leaves out exceptions that end on a clock (the block's crossing
-  bounds). In the views of run ``final_r3`` every data port has arcs to its
+  bounds). In the views of run ``grid_r2`` every data port has arcs to its
   own clock only, so no port arc depends on them. The reset inputs have
   recovery and removal arcs to each clock that they clear.
 - There is no model of shift mode. In shift, ``scan_en`` and ``scan_mode``
@@ -89,7 +89,7 @@ Clocks
      - chip PLL, 900 MHz
      - 1111.1 ps
      - rising
-     - 216 to 256, 133 to 163
+     - 223 to 262, 138 to 168
    * - ``fb_clk``
      - forwarded with the feedback lanes, 491.52 MHz
      - 2034.5 ps
@@ -99,12 +99,12 @@ Clocks
      - actuator sample clock, 245.76 MHz
      - 4069.0 ps
      - rising
-     - 113 to 130, 71 to 81
+     - 116 to 132, 72 to 83
    * - ``pclk``
      - APB, 100 MHz
      - 10000 ps
      - rising
-     - 75 to 88, 46 to 52
+     - 75 to 88, 47 to 53
    * - ``scan_clk``
      - tester, 100 MHz, on all four clock ports in shift mode
      - 10000 ps
@@ -115,7 +115,7 @@ The four functional clocks are asynchronous to each other, and the block
 resolves every crossing internally. The chip needs no path between them.
 Insertion is the model's clock tree path (``min_clock_tree_path`` to
 ``max_clock_tree_path``) at zero input slew, read from the views of run
-``final_r3`` by ``scripts/view_figures.py``. The short end of fb_clk is the
+``grid_r2`` by ``scripts/view_figures.py``. The short end of fb_clk is the
 capture branch to the 16 lane flops. The chip balances its own
 registers that talk to the block against these figures.
 
@@ -165,7 +165,7 @@ that the window above still holds at the block's pins. Inside the block, each
 lane's pin-to-flop delay must match the fb_clk arrival within plus or minus
 40 ps on both edges, which the block's lane table measures. The models give
 the window that the capture flops need at the pins, read here at zero slew
-from the views of run ``final_r3``. It lies well inside the 250 ps that the
+from the views of run ``grid_r2``. It lies well inside the 250 ps that the
 receiver guarantees.
 
 .. list-table::
@@ -198,8 +198,8 @@ Port drivers and loads
 The hand-off SDC assumes a ``BUFx4_ASAP7_75t_L`` driving every input and
 4.0 fF on every output, in both modes. The timing models carry no driver,
 and their output arcs are tables over the load. At
-SS the models give input pins of 0.6 to 6.1 fF (the clock ports 5.8 to
-10.7 fF) and a transition limit of 305 to 320 ps at every port. The
+SS the models give input pins of 0.6 to 7.0 fF (the clock ports 5.7 to
+10.9 fF) and a transition limit of 304 to 320 ps at every port. The
 chip must keep each input's transition under the model's ``max_transition``.
 
 Resets
@@ -285,10 +285,8 @@ directions. The pattern is centred on the core, each pad inside it.
      - 44.98, 94.98, 144.98
      - 15
 
-The table is the grid stage's bump pattern (``flow/pdn.tcl``); the views of
-``final_r3`` still hold the earlier pattern of 15 VDD and 12 VSS bumps, one
-strap of each net every 50 um, until the views are written again from the
-present grid.
+The table is the grid stage's bump pattern (``flow/pdn.tcl``). The LEF of
+run ``grid_r2`` holds the M9 straps of this pattern as the supply pins.
 
 The block's static IR drop limit of 3% per rail is measured from these bumps,
 with each SRAM at 3 mW. The drop of the chip's bumps and package comes on top
@@ -354,7 +352,7 @@ Measured and estimated
 ----------------------
 
 - The insertion, port windows, pin loads and chain lengths above were read
-  from the views of run ``final_r3`` (``make views`` on the routed and
+  from the views of run ``grid_r2`` (``make views`` on the routed and
   ECO-fixed database) by ``scripts/view_figures.py`` and from the stitching
   stage's chain file.
 - Every figure through an SRAM rests on the kit's typical-only view with a

@@ -83,7 +83,7 @@ and reads those arrays or the row buffer (write_word 256, slot_busy 84,
 x_operand 72, start_x 36, write_address 28, the cell tags 48 and 14 more).
 The flow's equivalence check proves the stitched netlist equal to the RTL
 with the synthesis tool's own reading, and the gate-level bench below gives
-every event at the RTL's time. We list the item as a fault of the check.
+every event at the RTL's time. The item is listed as a fault of the check.
 Declaring those arrays from 0 would avoid it, at the cost of an RTL change
 after freeze and a new layout.
 
@@ -98,7 +98,7 @@ Sign-off's gate-level simulation fails every run on both netlists (11 to
    ERROR 142516.300 ns: silent band: RESID0 2891, the window gives 2072
    ERROR 142586.300 ns: silent band: coefficient 1 written as 042e0185, the window gives 04370180
 
-We rebuilt that simulation from its own sources with a monitor added
+That simulation was rebuilt from its own sources with a monitor added
 (``build/gdbg*``, not committed). It matches the RTL up to the last rows of
 the first fold of the silent run. There the error and basis unit does not
 set ``issue_done_q`` after row 127 of band 1, so it issues further rows and
@@ -106,9 +106,9 @@ the QR array takes 257 and more rows where the RTL takes 256. The fold then
 ends 16 us late, on other data.
 
 The apb run fails much earlier, at 5 us: ``ROWS 100: 014 reads 00000040``,
-so the limit on ROWS took 100 for a value under 64. We then ran the check's
-own flattened netlist (``gatesim/synth/flat.sv``, its cell models written
-out as expressions) with the same bench:
+so the limit on ROWS took 100 for a value under 64. The check's own
+flattened netlist (``gatesim/synth/flat.sv``, its cell models written out as
+expressions) was then run with the same bench:
 
 .. list-table::
    :header-rows: 1
@@ -123,14 +123,14 @@ out as expressions) with the same bench:
      - BENCH PASS
 
 The same netlist gives three outcomes, and only the two-state builds fail,
-each in its own way. We have not found which evaluation goes wrong.
+each in its own way. Which evaluation goes wrong has not been found.
 
 The same synthesized and final netlists pass the same five runs in the
 four-state simulator with the kit's own cell models (own check
 ``gate_sim``), and every actuator event lands at the RTL's time to the
 picosecond (first coefficient set of the silent run at 54,740.174 ns in
 both). The QR array synthesized alone also passed its unit bench at four
-sizes on the kit's models. We therefore list the item as a fault of the
+sizes on the kit's models. The item is therefore listed as a fault of the
 check, with ``gate_sim`` standing in.
 
 Own checks

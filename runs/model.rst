@@ -1,7 +1,7 @@
 Reference model run
 ===================
 
-We ran the model checks and generated the testbench cases with the
+The model checks ran and the testbench cases were generated with the
 bit-exact fold and the cycle model of the array in ``model/``. The checks
 ran on one pinned core and the generation on two worker processes pinned to
 two cores:
@@ -76,7 +76,7 @@ array was run on the workload's own rows of the first iteration:
 
 row_cycles at ROT_CELLS 2 is within the goal of 115.
 
-To show that the check fails on a bad input, we ran it with ROWS 514
+To show that the check fails on a bad input, it was run with ROWS 514
 included (``check_model.py --rows 64 512 514``). It reported
 ``FAIL tap position 1024 outside -3..1022`` and ``CHECK FAIL``, and exited
 with 1.
@@ -88,7 +88,7 @@ A first generation with 4 LSB of margin failed its own verification in the
 workload case. A window start halfway between two of the 24 solved starts
 fell 5 LSB outside the range. A margin of 4 LSB and a quarter of the width
 then failed in the short case, which had 128 starts (123% of the margin
-used). Both runs used an earlier revision of the fold numerics. We went to 32
+used). Both runs used an earlier revision of the fold numerics. The model went to 32
 starts for 512 rows (up to 256 for shorter folds) and a margin of 4 LSB and
 half the width, on residual ranges as well.
 

@@ -23,7 +23,7 @@ Findings and fixes
   strap. A second M8 set, 12.5 um from the bump rows, gave 224 and 168.
   The flow's own drop analysis (``analyze_power_grid`` with the bumps as
   sources) then read 13.8% on VDD and 29.9% on VSS, against 16.6% and 58.3%
-  before. We do not trust those figures: VDD drops most at the south edge and
+  before. Those figures are not taken as valid: VDD drops most at the south edge and
   VSS at the north, which does not fit bumps spread evenly over the die, and
   the analysis takes M8 and M9 resistances that the kit lacks from
   ``set_layer_rc``. Sign-off's ``ir`` check has not run yet, so the drop of

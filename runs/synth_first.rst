@@ -69,7 +69,7 @@ by hierarchy.
 
 The estimate of the plan was 51,000 cells. ``ROT_CELLS`` = 1 is the nearer
 size, but with one internal cell a row takes about 210 core cycles, against
-the limit of 115 for ``row_cycles``. We keep ``ROT_CELLS`` = 2, because the
+the limit of 115 for ``row_cycles``. ``ROT_CELLS`` stays 2, because the
 throughput is a requirement and the cell count is only an estimate. Both
 sizes are far from 51,000, so the gap is in the units rather than in the
 number of cells:
