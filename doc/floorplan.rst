@@ -265,7 +265,7 @@ layout). Sign-off's ``ir`` check gives no figure, because its activity
 simulation fails (README, Status). The own estimate
 (``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT with a
 vectorless activity and each SRAM at its Liberty power plus 3 mW, 125.7 mW
-in all, about 3.2 W/mm2 against the plan's 1.8) gives IR_FIGURES on the
+in all, about 3.2 W/mm2 against the plan's 1.8) gives 2.56% on VDD and 1.46% on VSS, within the 3% limit, on the
 present grid (run ``grid_r2``, ``runs/grid_r2.rst``), against 5.57% and 3.26%
 in ``grid_r1`` and 15.9% and 35.4% on the grid of ``final_r3``. The worst
 drop lies on the two east R RAMs. The estimate uses no activity of the

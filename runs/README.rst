@@ -82,6 +82,15 @@ reached, macros excluded.
      - 0 (6 edges over the adjusted capacity, with free tracks)
      - 0
      - not read
+   * - ``grid_r2``
+     - routed, functional and shift ECO, second grid rework, whole sign-off
+     - +41.6 (extracted)
+     - 0
+     - +9.4 functional, +10.2 shift (extracted, FF)
+     - 0 (28 tracks on 27 M6 edges over the adjusted capacity, with free
+       tracks)
+     - 0
+     - 16,404
 
 Records:
 
@@ -100,3 +109,6 @@ Records:
   sign-off command that keep it open.
 - ``grid_r1.rst``: the power grid's faults found in the IR estimate's map,
   the reworked grid and its figures.
+- ``grid_r2.rst``: the second grid rework (wider and denser M8, more M5 over
+  the R RAMs), which brings the IR estimate under 3%, and the whole sign-off
+  run of ``make signoff`` in a fresh clone on that layout.
