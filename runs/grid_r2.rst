@@ -1,5 +1,5 @@
 Second rework of the power grid, and the whole sign-off run on it
-================================================================
+=================================================================
 
 The IR estimate of ``grid_r1`` missed 3% on both rails (VDD 5.57%, VSS
 3.26%). Its voltage file names the worst nodes: the supply terminals of the
