@@ -130,7 +130,10 @@ lassign [macro_size u_r_ram_0.u_macro] r_width r_height
 set column_x [lmap index {0 1 2 3} { expr {$x0 + $west_strip + $index * $column_pitch} }]
 put_macro u_ref_ram_0.u_macro [lindex $column_x 0] [expr {$y1 - $ref_height}] MY
 put_macro u_fb_ram_1.u_macro [lindex $column_x 1] $y0 MY
-put_macro u_fb_ram_0.u_macro [lindex $column_x 1] [stacked_on u_fb_ram_1.u_macro] MY
+# Nets across the column cross over a RAM on M6 alone, between the grid's via
+# stacks, so the two feedback RAMs leave a channel of rows between them.
+set fb_channel 5.4
+put_macro u_fb_ram_0.u_macro [lindex $column_x 1] [expr {[stacked_on u_fb_ram_1.u_macro] + $fb_channel}] MY
 put_macro u_ref_ram_1.u_macro [lindex $column_x 2] [expr {$y1 - $ref_height}] MY
 put_macro u_resid_ram.u_macro [lindex $column_x 3] $y0 MY
 
@@ -200,12 +203,16 @@ spread_pins {clk_tx tx_rst_n} north [expr {$x0 + $capture_band_end}] [expr {$x0 
 spread_pins [concat [bus tx_coef_data 32] [bus tx_coef_addr 6] tx_coef_strobe tx_coef_swap] north \
     [expr {$x1 - 90}] [expr {$x1 - 10}]
 
-# South: scan under the capture band, APB in the middle, clk_core under the
-# QR cluster.
-spread_pins [concat scan_en scan_mode [bus scan_in 20] [bus scan_out 20]] south [expr {$x0 + 5}] [expr {$x0 + 95}]
+# South: APB between the feedback and residual RAMs, where its registers are
+# placed, scan east of the residual RAM, clk_core under the QR cluster. No
+# south pin stands over a RAM, whose nets could only leave sideways on M6.
+set fb_east [expr {[[[macro_inst u_fb_ram_1.u_macro] getBBox] xMax] / double($dbu)}]
+set resid_west [expr {[[[macro_inst u_resid_ram.u_macro] getBBox] xMin] / double($dbu)}]
+set resid_east [expr {[[[macro_inst u_resid_ram.u_macro] getBBox] xMax] / double($dbu)}]
 set clock_root_x [expr {($qr_west + $qr_east + $r_width) / 2}]
 spread_pins [concat pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
-    [bus apb_prdata 32] apb_pready apb_pslverr irq] south [expr {$x0 + 98}] [expr {$clock_root_x - 5}]
+    [bus apb_prdata 32] apb_pready apb_pslverr irq] south [expr {$fb_east + 2}] [expr {$resid_west - 2}]
+spread_pins [concat scan_en scan_mode [bus scan_in 20] [bus scan_out 20]] south [expr {$resid_east + 2}] [expr {$clock_root_x - 5}]
 spread_pins {clk_core rst_core_n} south [expr {$clock_root_x - 1}] [expr {$clock_root_x + 1}]
 
 foreach bterm [$block getBTerms] {

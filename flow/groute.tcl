@@ -12,7 +12,11 @@ file mkdir $build/groute
 set_routing_layers -signal $signal_layers -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+# M4 to M7 keep a fifth of their tracks in reserve: at a quarter, the
+# repair's hold buffers left single tracks over on a few edges in the QR
+# cluster, while the tightest area stayed under 90% of what detailed routing
+# can fill.
+set_global_routing_layer_adjustment M4-M7 0.20
 global_route -congestion_report_file $build/groute/congestion.rpt -congestion_iterations 80 -verbose
 
 # TIMING ON THE GLOBAL ROUTES
