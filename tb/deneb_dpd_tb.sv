@@ -569,6 +569,13 @@ module deneb_dpd_tb;
   // TEST STEPS
   localparam int LOCATE_ROWS = 32;  // residual rows read back after every start
 
+  // Fold lengths of the array's schedule with two cells and no stall in the
+  // row stream (QR array document, Schedule and Verification). The schedule
+  // does not depend on the data and a stall only lengthens a fold, so these
+  // are the least FOLD_CYCLES that a fold of 64 or 512 rows can report.
+  localparam int SCHEDULE_CYCLES_64 = 14552;
+  localparam int SCHEDULE_CYCLES_512 = 114904;
+
   task automatic start_at(input bit writes_allowed, input int sample);
     actuator.allow = writes_allowed ? actuator.ALLOW_STEP : actuator.ALLOW_NONE;
     write_reg(IRQ_STATUS, 32'h3);
@@ -656,11 +663,25 @@ module deneb_dpd_tb;
     expect_reg(RESID_ADDR, 32'h3FF, 1, {what, ", RESID_ADDR after the wrap"});
   endtask
 
+  task automatic check_fold_cycles(input string what);
+    logic [31:0] cycles;
+    int least;
+    least = (case_rows == 64) ? SCHEDULE_CYCLES_64 : (case_rows == 512) ? SCHEDULE_CYCLES_512 : 0;
+    read_reg(FOLD_CYCLES, cycles);
+    if (int'(cycles[23:0]) < least) begin
+      fail($sformatf("%s: FOLD_CYCLES %0d for %0d rows, the schedule alone takes %0d",
+                     what, cycles[23:0], case_rows, least));
+    end else begin
+      note($sformatf("%s: FOLD_CYCLES %0d for %0d rows", what, cycles[23:0], case_rows));
+    end
+  endtask
+
   // End of a start and its checks
   task automatic finish(input int count, input string what);
     logic [31:0] status;
     logic [31:0] irq_status;
     wait_idle(count * iteration_limit_ns(case_rows), status);
+    check_fold_cycles(what);
     actuator.allow = actuator.ALLOW_NONE;
     if (actuator.step_swaps != updates_at_start + count) begin
       fail($sformatf("%s: %0d updates written, expected %0d",
