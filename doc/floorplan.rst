@@ -64,9 +64,9 @@ lower-left corners in die coordinates.
      - MY
      - column 2, on the south edge
    * - ``u_fb_ram_0``
-     - 46.06, 43.20
+     - 46.06, 48.60
      - MY
-     - column 2, on FB1
+     - column 2, 5.4 um above FB1
    * - ``u_ref_ram_1``
      - 71.06, 79.68
      - MY
@@ -90,6 +90,12 @@ on its east side, where all its M4 pins are once it is turned MY. The
 reference RAMs hang from the north edge under the ``tx_ref_data`` pins and the
 feedback and residual RAMs stand on the south edge, alternating, so every
 column has open logic area on its pin side above or below its neighbour.
+FB0 stands 5.4 um above FB1, so that nets across column 2 can cross in a
+channel of rows. Over a RAM only M5 to M7 are free, and M6, the one
+horizontal layer there, loses tracks at each of the grid's via stacks on the
+M5 straps. In ``grid_r2`` FB0 stood directly on FB1, and nets between the
+capture logic west and east of the column overflowed four M6 edges at the
+junction.
 
 West strip. The first 20 um of the core hold no macro. The feedback pins sit
 at its middle, and the 16 capture flops are held in an exclusive fence
@@ -101,6 +107,12 @@ each RAM reach logic within the 2 um halo. The 107 um between the two
 columns hold ``u_rotate_0``, ``u_boundary`` and ``u_rotate_1``, which keeps
 the rotation loop (R-RAM read, boundary, broadcast, internal cell) inside the
 cluster. ``clk_core`` enters on the south edge under the cluster's centre.
+
+South pins. No south pin stands over a RAM. The APB registers are placed
+between column 2 and the residual RAM, so the APB pins stand there too. In
+``grid_r2`` they started over the residual RAM and ran east of it, the APB
+nets crossed the RAM on M6, and 23 gcell edges over it overflowed. The scan
+ports, static in functional mode, take the edge east of the residual RAM.
 
 Pins
 ----
@@ -130,12 +142,12 @@ Pins
      - the last 90 to 10 um of the core, over the solver
    * - south
      - M5
-     - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 5 to 95
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``
+     - 2 um east of FB1 to 2 um west of the residual RAM
    * - south
      - M5
-     - ``pclk``, ``presetn``, ``apb_*``, ``irq``
-     - 98 to 5 um short of the clock root
+     - ``scan_en``, ``scan_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 2 um east of the residual RAM to 5 um short of the clock root
    * - south
      - M5
      - ``clk_core``, ``rst_core_n``
