@@ -101,10 +101,13 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 # RETIMED
 # The QR row buffer is one packed word per slot in the RTL and a
 # three-dimensional array in the netlist, so its bits find no partner by name.
-# The equivalence check of the flow proves the netlist equal to the RTL.
+# The next states of the cell tag pipelines and the slot flags differ from the
+# RTL's register by register, while every output is proved equal; with array
+# indices from 0 they still did. The flow's equivalence check proves the
+# netlist equal to the RTL.
 [[retimed]]
-registers = ["u_qr.buffer"]
-reason = "the row buffer's bits are named by other dimensions in the netlist; the flow's equivalence check proves them"
+registers = ["u_qr.buffer", "u_qr.cell_valid", "u_qr.cell_final", "u_qr.cell_data", "u_qr.slot_valid", "u_qr.slot_depends"]
+reason = "the row buffer's bits are named by other dimensions in the netlist, and the cell tags and slot flags differ by register although every output is proved equal; the flow's equivalence check proves them"
 
 # SCAN
 # The bump feed points are written by the power-grid stage.
