@@ -267,7 +267,13 @@ staging registers only when an iteration starts, so a write during an
 iteration takes effect at the next one. presetn alone returns the pclk copies
 to their reset values, but leaves the staging registers, the shadows and a
 running iteration untouched; the copies are not sent again until the next
-write.
+write. presetn's internal reset acts at the third pclk edge after presetn
+falls, and a copy leaves pclk two edges after the access phase of its write
+ends. A configuration write whose access phase ends at the second or third
+edge after presetn falls is therefore dropped, and the staging registers keep
+their earlier values. A write that ends earlier, or at the first edge after
+presetn falls, is copied. A copy waits for the one before it, so a write that
+closely follows another one can be dropped over a longer window.
 
 Where requests meet
 -------------------

@@ -1516,6 +1516,50 @@ module deneb_dpd_tb;
     finish(1, "first update after all resets together");
   endtask
 
+  // CONFIGURATION WRITE AGAINST AN APB RESET
+  // The pins are driven here rather than by the requester, which would end
+  // the access when presetn falls. The access phase of the write ends on the
+  // rising pclk edge 45 ns after the first falling edge, and presetn falls
+  // offset_ns from that edge.
+  task automatic config_write_near_apb_reset(input logic [11:0] address, input logic [31:0] data,
+                                             input real offset_ns);
+    int waits;
+    while (regs.locked) begin
+      @(negedge pclk);
+    end
+    regs.locked = 1'b1;
+    @(negedge pclk);
+    fork
+      begin
+        repeat (3) @(negedge pclk);
+        apb.psel = 1'b1;
+        apb.pwrite = 1'b1;
+        apb.paddr = address;
+        apb.pwdata = data;
+        @(negedge pclk);
+        apb.penable = 1'b1;
+        waits = 0;
+        while (apb_pready !== 1'b1 && waits < 400) begin
+          @(negedge pclk);
+          waits++;
+        end
+        if (apb_pready !== 1'b1) begin
+          fail($sformatf("no pready for the write with presetn at %0.1f ns", offset_ns));
+        end
+        @(negedge pclk);
+        regs.idle();
+      end
+      begin
+        #(45.0 + offset_ns);
+        presetn = 1'b0;
+        #(APB_RESET_NS);
+        presetn = 1'b1;
+      end
+    join
+    regs.locked = 1'b0;
+    #50;
+  endtask
+
   // RESET PHASE SWEEPS ACROSS TRANSFERS BETWEEN CLOCKS
   task automatic test_reset_sweep();
     logic [31:0] data;
@@ -1525,6 +1569,9 @@ module deneb_dpd_tb;
     int leaked;
     int swaps;
     int sample;
+    real offset;
+    bit held;
+    bit arrived;
     power_up();
     load_case("short");
     program_case(1);
@@ -1596,6 +1643,48 @@ module deneb_dpd_tb;
                  $sformatf("COEF write after presetn step %0d", step));
     end
     write_reg(COEF0 + 12'd4, 32'h0);
+
+    // presetn around a configuration write, 1 ns steps
+    // ROWS 2 is clamped to the 64 that the staging holds already, and sets
+    // FLAGS.rows_clamped only if its copy reaches clk_core. presetn falling
+    // more than 30 ns before the end of the access phase resets the APB
+    // logic ahead of the setup phase, so the write completes after the
+    // release.
+    clear_flags();
+    for (int step = 0; step < 50; step++) begin
+      offset = -39.5 + step;
+      held = offset < -30.0;
+      arrived = held || offset > -10.0;
+      config_write_near_apb_reset(ROWS, 2, offset);
+      read_reg(FLAGS, data);
+      read_reg(ROWS, status);
+      if (data[ROWS_CLAMPED] != arrived || status != (held ? 32'd64 : 32'd512)) begin
+        fail($sformatf("presetn %0.1f ns from the end of a ROWS write: copy %s, ROWS %0d",
+                       offset, data[ROWS_CLAMPED] ? "arrived" : "dropped", status));
+      end
+      clear_flags();
+    end
+
+    // Every copy carries all the configuration registers, and presetn has
+    // returned the pclk ones to their reset values, so the case is written
+    // again before each ROWS write, and its copies are left 300 ns to land.
+    // Neither start writes the configuration, so the first runs on the 64
+    // rows kept in the staging and the second on the 128 that arrived.
+    program_case(1);
+    #300;
+    config_write_near_apb_reset(ROWS, 128, -12.5);
+    rewind();
+    start(1'b1);
+    finish(1, "ROWS write dropped by presetn");
+    program_case(1);
+    #300;
+    config_write_near_apb_reset(ROWS, 128, -7.5);
+    case_rows = 128;
+    rewind();
+    start(1'b1);
+    actuator.allow = actuator.ALLOW_ANY;
+    finish(1, "ROWS write that arrived ahead of presetn");
+    case_rows = 64;
 
     // rst_core_n in each pclk cycle of a core read
     for (int step = 0; step < 14; step++) begin
