@@ -21,3 +21,9 @@ sim_result = if grep -q '^exit 0$$' $(1) && grep -q '^PASS' $(1); then \
         grep -m1 '^PASS' $(1) | sed 's/^PASS [^:]*: /PASS /'; \
     elif grep -q 'FAIL [^:]*: ' $(1); then echo "FAIL $$(grep -m1 -o 'FAIL [^:]*: .*' $(1) | sed 's/^FAIL [^:]*: //')"; \
     else echo "FAIL no verdict, stopped at $$(grep -m1 '^ERROR' $(1) | grep -o '[A-Za-z0-9_/.]*\.s*v:[0-9]*' || echo 'the start'), see $(1)"; fi
+
+# The workload run on the RTL through the dump wrapper, with unpacked arrays
+# in the dump. $(1) is the dump file, $(2) the window's plusargs.
+WORKLOAD_SIM = $(SIM) sim -f rtl/files.f $(wildcard rtl/models/*.sv) tb/dpd_tb_apb.sv tb/dpd_tb_solver.sv \
+    tb/dpd_tb_streams.sv tb/dpd_tb_actuator.sv tb/deneb_dpd_tb.sv tests/power/workload_dump.sv \
+    --top workload_dump --seed 1 +vcd_arrays +test=workload +dump_file=$(1) $(2) +period_ns=1.1111
