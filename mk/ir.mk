@@ -12,8 +12,25 @@ $(CHECKS)/lib/unpacked_tt:
 	done
 	touch $@
 
+# WORKLOAD ACTIVITY
+# The RTL workload run dumps the device over 2 us in the middle of the first
+# fold (13.5 us to 143.7 us of the run), where the error and basis unit and
+# the QR array both run. The activity script maps the dump onto the final
+# netlist's registers and fails under a 90% match.
+ACTIVITY_DIR = $(CHECKS)/activity
+ACTIVITY = $(ACTIVITY_DIR)/workload_activity.tcl
+WORKLOAD_WINDOW = +dump_from_ns=60000 +dump_length_ns=2000
+
 $(CHECKS)/ir_estimate.result: $(CHECKS)/lib/unpacked_tt
-	@rm -f $@
-	-$(TIMING_ENV) SOURCES=$(IR_SOURCES) $(CHECKS_PIN) $(OPENROAD) -exit -no_init scripts/ir_estimate.tcl > $(CHECKS)/ir_estimate.log 2>&1
-	@test -f $@ || echo "FAIL IR estimate did not finish: $$(grep -m1 'ERROR\|Error' $(CHECKS)/ir_estimate.log)" > $@
+	@mkdir -p $(ACTIVITY_DIR)
+	@rm -f $@ $(CHECKS)/ir_estimate.log $(ACTIVITY) $(ACTIVITY_DIR)/workload.vcd $(ACTIVITY_DIR)/activity.result
+	-$(CHECKS_PIN) $(call WORKLOAD_SIM,$(ACTIVITY_DIR)/workload.vcd,$(WORKLOAD_WINDOW)) > $(ACTIVITY_DIR)/workload_sim.log 2>&1; \
+	    echo "exit $$?" >> $(ACTIVITY_DIR)/workload_sim.log
+	-$(CHECKS_PIN) $(PYTHON) scripts/workload_activity.py --vcd $(ACTIVITY_DIR)/workload.vcd --netlist $(FINAL_NETLIST) \
+	    --log $(ACTIVITY_DIR)/workload_sim.log --out $(ACTIVITY) --result $(ACTIVITY_DIR)/activity.result > $(ACTIVITY_DIR)/activity.log 2>&1
+	-test -f $(ACTIVITY) && $(TIMING_ENV) SOURCES=$(IR_SOURCES) ACTIVITY=$(ACTIVITY) $(CHECKS_PIN) $(OPENROAD) -exit -no_init \
+	    scripts/ir_estimate.tcl > $(CHECKS)/ir_estimate.log 2>&1
+	@test -f $@ || cp $(ACTIVITY_DIR)/activity.result $@ 2>/dev/null || \
+	    if test -f $(ACTIVITY); then echo "FAIL IR estimate did not finish: $$(grep -m1 -s 'ERROR\|Error' $(CHECKS)/ir_estimate.log || echo 'no result')"; \
+	    else echo "FAIL no workload activity: $$(tail -1 $(ACTIVITY_DIR)/activity.log)"; fi > $@
 	@cat $@

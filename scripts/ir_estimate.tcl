@@ -7,6 +7,7 @@ set limit_percent 3.0
 set sram_power 3.0e-3
 set input_activity 0.2
 set register_activity 0.1
+set matched_limit 90.0
 set source_size 1.6
 set sources_file [expr {[info exists ::env(SOURCES)] ? $::env(SOURCES) : "build/power_sources.toml"}]
 
@@ -44,6 +45,54 @@ foreach clock [all_clocks] {
     set outputs [all_registers -clock $clock -output_pins]
     if {[llength $outputs] == 0} continue
     set_power_activity -pins $outputs -density [expr {$register_activity / $period}]
+}
+set activity_note [format "vectorless activity %.1f on inputs and %.1f on register outputs" $input_activity $register_activity]
+
+# Workload: the densities of the activity file replace the vectorless ones on
+# every register that it matched and on the data inputs. The other registers
+# and the SRAM outputs keep the vectorless figure.
+set activity_file [expr {[info exists ::env(ACTIVITY)] ? $::env(ACTIVITY) : ""}]
+if {$activity_file ne ""} {
+    if {![file exists $activity_file]} { fail "missing $activity_file" }
+
+    # A file made for other register names would spend an hour on failed
+    # lookups, so a sample of its pins is looked up first.
+    set stream [open $activity_file]
+    set sample {}
+    foreach {-> names} [regexp -all -inline {get_pins -quiet \{([^\}]*)\}} [read $stream]] {
+        lappend sample {*}$names
+        if {[llength $sample] >= 100} break
+    }
+    close $stream
+    set sample [lrange $sample 0 99]
+    set sample_found [llength [get_pins -quiet $sample]]
+    if {[llength $sample] == 0 || 100.0 * $sample_found / [llength $sample] < $matched_limit} {
+        fail [format "%d of the first %d registers matched by %s, under %.0f%%" \
+            $sample_found [llength $sample] $activity_file $matched_limit]
+    }
+    if {[catch {source $activity_file} message]} { fail "$activity_file stopped: $message" }
+    foreach name {activity_window_ns activity_registers activity_ports activity_mean_per_cycle activity_pins_found activity_ports_found} {
+        if {![info exists $name]} { fail "$activity_file does not set $name" }
+    }
+    set flops [expr {[llength [all_registers -cells]] - [llength [get_cells -filter "ref_name =~ fake*"]]}]
+    set matched_share [expr {100.0 * $activity_pins_found / $flops}]
+    puts [format "Activity from %s: %d of %d registers, %d input ports, mean %.4f transitions a register per clk_core cycle" \
+        $activity_file $activity_pins_found $flops $activity_ports_found $activity_mean_per_cycle]
+    if {$activity_ports_found != $activity_ports} {
+        fail "$activity_file names $activity_ports input ports, the layout has $activity_ports_found of them"
+    }
+    if {$activity_registers != $flops} {
+        fail "$activity_file was made from a netlist of $activity_registers registers, the layout has $flops"
+    }
+    if {$matched_share < $matched_limit} {
+        fail [format "%d of %d registers matched by %s (%.1f%%), under %.0f%%" \
+            $activity_pins_found $flops $activity_file $matched_share $matched_limit]
+    }
+    set activity_note [format "workload activity from %.0f to %.0f ns, %d of %d registers matched (%.1f%%)" \
+        {*}$activity_window_ns $activity_pins_found $flops $matched_share]
+    if {$activity_pins_found < $flops} {
+        append activity_note [format ", the rest at %.1f per cycle" $register_activity]
+    }
 }
 
 # POWER
@@ -101,8 +150,8 @@ set verdict PASS
 dict for {net percent} $drops {
     if {$percent > $limit_percent} { set verdict FAIL }
 }
-set line [format "%s VDD %.2f%% VSS %.2f%% of %.2f V at %.1f mW (estimate: vectorless activity %.1f on inputs and %.1f on register outputs, SRAMs at %.0f mW)" \
-    $verdict [dict get $drops VDD] [dict get $drops VSS] $supply $power_mw $input_activity $register_activity [expr {1e3 * $sram_power}]]
+set line [format "%s VDD %.2f%% VSS %.2f%% of %.2f V at %.1f mW (estimate: %s, SRAMs at %.0f mW)" \
+    $verdict [dict get $drops VDD] [dict get $drops VSS] $supply $power_mw $activity_note [expr {1e3 * $sram_power}]]
 puts $line
 set result [open $out_dir/ir_estimate.result w]
 puts $result $line

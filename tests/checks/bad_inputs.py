@@ -162,6 +162,18 @@ def reset_xprop(args):
           "".join(os.path.join(rtl_dir, os.path.basename(name)) + "\n" for name in names))
 
 
+# IR ACTIVITY
+# The workload activity file with every register named as in the RTL, without
+# the suffix that synthesis adds, so no pin of the layout is found.
+def ir_activity(args):
+    text = open(args.source).read()
+    text, count = re.subn(r"\$_[A-Z0-9_]+_/", "/", text)
+    if count == 0:
+        sys.exit("no register pins in %s" % args.source)
+    print("%d register pins renamed" % count)
+    write(args.out, text)
+
+
 # PENDING ROWS
 # The results of the final layout with the vt share result of the bad DEF in
 # place of its own.
@@ -179,7 +191,7 @@ def pending_rows(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["vt_share", "outline", "m7_reserve", "floorplan", "scan_shift",
-                                         "scan_order", "reset_xprop", "pending_rows", "gate_sim"])
+                                         "scan_order", "reset_xprop", "pending_rows", "gate_sim", "ir_activity"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", help="file or folder that the bad input is copied from")
     parser.add_argument("--chains", help="scan chain list")

@@ -8,7 +8,7 @@ CPUS=${SELFTEST_CPUS:-13-14}
 PIN="taskset -c $CPUS"
 OPENROAD=${OPENROAD:-openroad}
 FINAL_DEF=$BUILD/final/deneb_dpd.def
-ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim check_floorplan pending_rows"
+ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate check_floorplan pending_rows"
 CHECKS=${*:-$ALL}
 missed=0
 
@@ -167,6 +167,30 @@ for check in $CHECKS; do
         verdict gate_sim "$status" "$(first_line "$dir/gate_sim.result")" "$dir/gate_sim/runs.txt" \
             "FAIL silent.synth" "^PASS"
         rm -f "$dir/synth.v" "$dir/final.v"
+        ;;
+    ir_estimate)
+        # The workload activity file of make checks with every register under
+        # its RTL name, so the layout holds none of its pins. The estimate runs
+        # at TT, so those Liberty files are unpacked beside the others.
+        dir=$(fresh ir_estimate)
+        mkdir -p "$OUT/lib_tt"
+        for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*.lib*; do
+            case $file in
+                *.gz) gunzip -c "$file" > "$OUT/lib_tt/$(basename "$file" .gz)" ;;
+                *) cp "$file" "$OUT/lib_tt/" ;;
+            esac
+        done
+        status=0
+        if $PIN python3 tests/checks/bad_inputs.py ir_activity --source "${IR_ACTIVITY:-$BUILD/checks/activity/workload_activity.tcl}" \
+                --out "$dir/workload_activity.tcl" > "$dir/input.log" 2>&1; then
+            DEF=$FINAL_DEF SDC=constraints/func.sdc LIB_DIR=$OUT/lib_tt OUT=$dir SPEF= PARASITICS=extract \
+                SOURCES=$BUILD/power_sources.toml ACTIVITY=$dir/workload_activity.tcl \
+                $PIN "$OPENROAD" -exit -no_init -threads 2 scripts/ir_estimate.tcl > "$dir/ir_estimate.log" 2>&1
+            status=$?
+        fi
+        rm -f "$dir/extracted.spef"
+        verdict ir_estimate "$status" "$(first_line "$dir/ir_estimate.result")" "$dir/ir_estimate.result" \
+            "registers matched by"
         ;;
     check_floorplan)
         # The check reads the floorplan DEF, the chain list and the flow's
