@@ -99,8 +99,9 @@ First review
        straps 2 um wide every 7.14 um a net, and four more M5 pairs over each
        R RAM.
      - signoff ir on each layout (open: it gets no activity, README Status);
-       the own estimate ``ir_estimate`` in ``make checks`` stands in
-       (``runs/grid_r1.rst``, ``runs/grid_r2.rst``)
+       the own estimate ``ir_estimate`` in ``make checks`` stands in, now at
+       the workload's activity, where VDD misses by 0.04 points
+       (``runs/grid_r1.rst``, ``runs/grid_r2.rst``, ``runs/final_r4.rst``)
    * - R10
      - 1,024 residual words alone fill the 4 KB APB map.
      - medium

@@ -275,13 +275,19 @@ signal layer and the scan chains. A short script over the final DEF of run
 (the script is not kept; sign-off's routing and DRC checks read the same
 layout). Sign-off's ``ir`` check gives no figure, because its activity
 simulation fails (README, Status). The own estimate
-(``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT with a
-vectorless activity and each SRAM at its Liberty power plus 3 mW, 125.7 mW
-in all, about 3.2 W/mm2 against the plan's 1.8) gives 2.56% on VDD and 1.46% on VSS, within the 3% limit, on the
-present grid (run ``grid_r2``, ``runs/grid_r2.rst``), against 5.57% and 3.26%
-in ``grid_r1`` and 15.9% and 35.4% on the grid of ``final_r3``. The worst
-drop lies on the two east R RAMs. The estimate uses no activity of the
-workload: the four-state simulator's value dump of the netlist's nets did
-not finish a 200 ns window in five minutes, so the workload's own power was
-not measured. The estimate's model has not been checked against another
-solver.
+(``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT, each SRAM at
+its Liberty power plus 3 mW) now takes the workload's activity: the RTL
+workload run is dumped over 2 us of the first fold, the busiest phase, and
+every register of the netlist takes its RTL bit's transition density
+(``scripts/README.rst``). On run ``final_r4`` that gives 180.7 mW, about
+4.5 W/mm2 against the plan's 1.8, and 3.04% on VDD and 2.30% on VSS, so
+VDD misses the 3% limit by 0.04 points. With the vectorless activity of the
+earlier runs (125.7 mW) the same grid gave 2.56% and 1.46% on ``grid_r2``,
+against 5.57% and 3.26% in ``grid_r1`` and 15.9% and 35.4% on the grid of
+``final_r3``. In the vectorless trial's voltage map the worst drop lay on
+the two east R RAMs; the worst node at the workload's activity was not
+read, since the check keeps no map. Most of the
+workload's extra power is in the rotation cells' multipliers, where the
+analysis propagates register densities through the logic; that
+propagation has not been checked against a gate-level simulation, and the
+estimate's model has not been checked against another solver.

@@ -1,7 +1,7 @@
 Deneb-DPD integration notes
 ===========================
 
-Deneb-DPD is a flat hard block in ASAP7, 248.51 x 166.59 um, placed eight
+Deneb-DPD is a flat hard block in ASAP7, 246.08 x 164.97 um, placed eight
 times on the chip, once per transmit chain. Its feedback lanes enter on the
 west edge, the actuator port is on the north edge, and APB, clk_core and the
 scan ports are on the south edge. The block routes signals on M2 to M7 and
@@ -67,7 +67,7 @@ Notes on the views:
 - The model's ``area`` is the sum of the block's cell areas, not its
   outline. Take the size from the LEF.
 - The model leaves out exceptions that end on a clock (the block's crossing
-  bounds). In the views of run ``grid_r2`` every data port has arcs to its
+  bounds). In the views of run ``final_r4`` every data port has arcs to its
   own clock only, so no port arc depends on them. The reset inputs have
   recovery and removal arcs to each clock that they clear.
 - There is no model of shift mode. In shift, ``scan_en`` and ``scan_mode``
@@ -89,22 +89,22 @@ Clocks
      - chip PLL, 900 MHz
      - 1111.1 ps
      - rising
-     - 223 to 262, 138 to 168
+     - 243 to 298, 147 to 179
    * - ``fb_clk``
      - forwarded with the feedback lanes, 491.52 MHz
      - 2034.5 ps
      - both
-     - 17 to 89, 11 to 57
+     - 17 to 82, 11 to 51
    * - ``clk_tx``
      - actuator sample clock, 245.76 MHz
      - 4069.0 ps
      - rising
-     - 116 to 132, 72 to 83
+     - 128 to 149, 81 to 95
    * - ``pclk``
      - APB, 100 MHz
      - 10000 ps
      - rising
-     - 75 to 88, 47 to 53
+     - 73 to 85, 45 to 50
    * - ``scan_clk``
      - tester, 100 MHz, on all four clock ports in shift mode
      - 10000 ps
@@ -115,7 +115,7 @@ The four functional clocks are asynchronous to each other, and the block
 resolves every crossing internally. The chip needs no path between them.
 Insertion is the model's clock tree path (``min_clock_tree_path`` to
 ``max_clock_tree_path``) at zero input slew, read from the views of run
-``grid_r2`` by ``scripts/view_figures.py``. The short end of fb_clk is the
+``final_r4`` by ``scripts/view_figures.py``. The short end of fb_clk is the
 capture branch to the 16 lane flops. The chip balances its own
 registers that talk to the block against these figures.
 
@@ -165,7 +165,7 @@ that the window above still holds at the block's pins. Inside the block, each
 lane's pin-to-flop delay must match the fb_clk arrival within plus or minus
 40 ps on both edges, which the block's lane table measures. The models give
 the window that the capture flops need at the pins, read here at zero slew
-from the views of run ``grid_r2``. It lies well inside the 250 ps that the
+from the views of run ``final_r4``. It lies well inside the 250 ps that the
 receiver guarantees.
 
 .. list-table::
@@ -178,12 +178,12 @@ receiver guarantees.
      - hold, falling edge
    * - SS
      - 15 to 21 ps
-     - -2 to 12 ps
+     - -1 to 12 ps
      - 1 to 22 ps
      - -2 to 28 ps
    * - FF
      - 7 to 11 ps
-     - 0 to 10 ps
+     - 0 to 11 ps
      - 3 to 13 ps
      - 2 to 15 ps
 
@@ -198,8 +198,8 @@ Port drivers and loads
 The hand-off SDC assumes a ``BUFx4_ASAP7_75t_L`` driving every input and
 4.0 fF on every output, in both modes. The timing models carry no driver,
 and their output arcs are tables over the load. At
-SS the models give input pins of 0.6 to 7.0 fF (the clock ports 5.7 to
-10.9 fF) and a transition limit of 304 to 320 ps at every port. The
+SS the models give input pins of 0.6 to 4.1 fF (the clock ports 4.5 to
+11.4 fF) and a transition limit of 306 to 320 ps at every port. The
 chip must keep each input's transition under the model's ``max_transition``.
 
 Resets
@@ -286,7 +286,7 @@ directions. The pattern is centred on the core, each pad inside it.
      - 15
 
 The table is the grid stage's bump pattern (``flow/pdn.tcl``). The LEF of
-run ``grid_r2`` holds the M9 straps of this pattern as the supply pins.
+run ``final_r4`` holds the M9 straps of this pattern as the supply pins.
 
 The block's static IR drop limit of 3% per rail is measured from these bumps,
 with each SRAM at 3 mW. The drop of the chip's bumps and package comes on top
@@ -297,18 +297,17 @@ Routes across the block
 
 One third of the M7 tracks are left to the chip. They are 22 vertical
 stripes, 3.6 um wide every 10.8 um, the first from x = 8.28 to 11.88 um in die
-coordinates, over the core height (y = 1.08 to 165.51 um). The block has no
+coordinates, over the core height (y = 1.08 to 163.89 um). The block has no
 wire, strap or via in them over the core. The abstract keeps them open, and
 the chip may route vertical M7 wires there. Elsewhere the abstract obstructs
 the block's metal on M1 to M7, grown so that neighbouring shapes merge, and
 the chip routes nothing else over the block. M8 and M9 carry the block's
 supply only.
 
-The stripes stop at the core edge. On the trial layout, ten short M7 wires
-near the north and south pins lie inside eight of the stripes, in the
-1.08 um margin between the core and the die edge, and the abstract shows
-them as obstructions. A chip route in those stripes must therefore end or
-turn before that margin, until the blockages are extended to the die edge.
+In the layout the stripes are routing blockages over the die's full height
+(y = 0 to 164.97 um), and on run ``final_r4`` no signal wire of the block
+lies in them, the 1.08 um margins beside the north and south pins included
+(the M7 reservation check, and a count of the final DEF's M7 wires).
 
 Scan
 ----
@@ -352,7 +351,7 @@ Measured and estimated
 ----------------------
 
 - The insertion, port windows, pin loads and chain lengths above were read
-  from the views of run ``grid_r2`` (``make views`` on the routed and
+  from the views of run ``final_r4`` (``make views`` on the routed and
   ECO-fixed database) by ``scripts/view_figures.py`` and from the stitching
   stage's chain file.
 - Every figure through an SRAM rests on the kit's typical-only view with a
