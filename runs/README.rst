@@ -91,6 +91,15 @@ reached, macros excluded.
        tracks)
      - 0
      - 16,404
+   * - ``final_r4``
+     - routed, functional and shift ECO, south pins and feedback channel,
+       whole sign-off
+     - +59.4 (sign-off, SS)
+     - 0
+     - +9.6 functional, +9.6 shift (sign-off, FF)
+     - 0
+     - 0
+     - 16,444
 
 Records:
 
@@ -112,3 +121,7 @@ Records:
 - ``grid_r2.rst``: the second grid rework (wider and denser M8, more M5 over
   the R RAMs), which brings the IR estimate under 3%, and the whole sign-off
   run of ``make signoff`` in a fresh clone on that layout.
+- ``final_r4.rst``: the cause of ``grid_r2``'s overflow (south pins over
+  the residual RAM, the feedback RAMs stacked without a channel), the
+  layout without overflow, the IR estimate at the workload's activity and
+  the whole sign-off run of ``make signoff`` on it.
