@@ -38,7 +38,7 @@ route (first route, then the incremental route after the stage's repair):
    * - APB pins moved east of the residual RAM
      - 35 on 33
      - 30 on 29
-     - not run
+     - not read
    * - APB pins between FB1 and the residual RAM, scan pins east of it
      - 10 on 8
      - 9 on 8
@@ -55,7 +55,7 @@ route (first route, then the incremental route after the stage's repair):
 A lower reserve on M6 alone moved little, since the edges over the RAM had
 capacities of 1 to 6 tracks. The pins and the channel removed the cause.
 The last four edges carried one extra track each in the QR cluster after
-632 hold buffers were placed; the router rated its tightest area at 86% of
+the stage's 655 hold buffers were placed; the router rated its tightest area at 86% of
 what detailed routing can fill with a quarter in reserve and 89% with a
 fifth, and detailed routing ended clean in both.
 
