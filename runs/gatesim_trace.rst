@@ -87,9 +87,14 @@ writes ROWS (workload, silent, swap_capture and the rest) computes with the
 wrong row count, which gives their misses. The other errors of the ``apb``
 run were not traced one by one.
 
-The four cells evaluate correctly in the four-state simulator and in the
+The same model was built once more with the check's options and
+``-fno-dfg``, which turns off the simulator's data-flow graph optimization.
+That model assigns all of its 71,955 nets outside the settle functions as
+well, and it passes the ``apb`` run from all zeros (``BENCH PASS``). The
+four cells also evaluate correctly in the four-state simulator and in the
 own gate-level check on the kit's cell models. The fault lies in the
-two-state simulator's scheduling of these four cells, not in the netlist.
+two-state simulator's data-flow graph optimization, which leaves these four
+cells out of every function that runs after time zero, not in the netlist.
 The RTL has no such cone, because the clamp is evaluated inside the
 register's clocked block, so sign-off's RTL bench run passes.
 
@@ -100,9 +105,10 @@ A netlist of a few cells with the same pattern (a compare on an input port
 that only feeds register data, driven from a class through a virtual
 interface, with and without 80 derived clocks and direct writes from the
 module) was built with the check's simulator options. It passed, so no
-small reproduction exists yet. The evidence is the one above: the four
-nets that the generated model never updates, and the same model passing
-once the cone is observed.
+small reproduction exists yet. The reproduction is the check's own model
+build of the final netlist with and without ``-fno-dfg`` (about 16 minutes
+each on six cores): without it the four nets are never updated and the
+``apb`` run fails at 5,016.3 ns, with it the run passes.
 
 What stays open
 ---------------
