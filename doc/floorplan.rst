@@ -219,9 +219,9 @@ committed copy.
    * - M5
      - straps, two pairs every 10.8 um (offsets 1.5 and 5.4 um), a third pair
        over the QR cluster to the core's east edge (offset 3.45 um), and four
-       more pairs over each R RAM (offsets 0.45, 2.45, 4.4 and 6.35 um in
+       more pairs over each R RAM (offsets 0.40, 2.28, 4.23 and 6.0 um in
        each stripe period that it covers)
-     - 0.12 um
+     - 0.12 um, and 0.408 um for the pairs over the R RAMs
    * - M6
      - straps, halfway between the M8 straps
      - 0.288 um, 50/7 um (7.14 um) per net, VDD and VSS 3.57 um apart
@@ -255,7 +255,14 @@ An R RAM draws its Liberty power and 3 mW on 8.36 x 33.6 um, several times
 the logic's power density, so each gets four more M5 pairs, and with them
 more stacks, over its M4 supply bars. The grid script finds the R RAMs by
 their master and places the pairs only in the free part of each M7 stripe
-period.
+period. These straps are 408 nm wide, because a RAM's M4 bars join the grid
+only through the V4 cuts under them, and the cut bar grows with the strap.
+On the routed database of ``final_r4`` at the workload's activity, the two
+east R RAMs (``u_r_ram_2`` and ``u_r_ram_3``) held the worst VDD node with
+120 nm straps. In one trial set on that database, 216, 312 and 408 nm
+straps took the worst VDD drop from 3.11% to 2.76%, 2.69% and 2.63%
+(``runs/grid_r3.rst``). A VDD M9 strap at the east edge and the swapped
+order of the M9 straps between the bump columns gave nothing.
 
 Every M5 strap lies between two M7 stripes, so the stacks from M5 to M8 (V5,
 V6 and V7) stay off the reserved tracks. The stacks use a cut pitch of

@@ -61,19 +61,22 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe
     -offset [expr {$qr_start + 3.45}] -number_of_straps $qr_sets
 # An R RAM draws its Liberty power and 3 mW on 8.36 x 33.6 um, several times
 # the logic's density, and its M4 supply bars reach the grid only through the
-# M5 straps over it. Each R RAM gets four more M5 pairs, between the three
-# sets, in each stripe period's free part that it covers.
+# M5 straps over it. Each R RAM gets four more M5 pairs of 408 nm straps,
+# between the three sets, in each stripe period's free part that it covers.
+# With 120 nm straps the two east R RAMs held the worst VDD drop.
 set free_width [expr {$m7_stripe_pitch - $m7_stripe_width}]
+set ram_strap_width 0.408
+set ram_pair [expr {2 * $ram_strap_width + 0.072}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
     set box [$inst getBBox]
     set left [expr {[$box xMin] / double($dbu) - $x0}]
     set right [expr {[$box xMax] / double($dbu) - $x0}]
     for {set period [expr {floor($left / $m7_stripe_pitch) * $m7_stripe_pitch}]} {$period < $right} {set period [expr {$period + $m7_stripe_pitch}]} {
-        foreach step {0.45 2.45 4.4 6.35} {
+        foreach step {0.40 2.28 4.23 6.0} {
             set offset [expr {$period + $step}]
-            if {$offset < $left || $offset + $m5_pair > $right || $step + $m5_pair > $free_width} continue
-            add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m7_stripe_pitch \
+            if {$offset < $left || $offset + $ram_pair > $right || $step + $ram_pair > $free_width} continue
+            add_pdn_stripe -grid core -layer M5 -width $ram_strap_width -spacing 0.072 -pitch $m7_stripe_pitch \
                 -offset $offset -number_of_straps 1
         }
     }
