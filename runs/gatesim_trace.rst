@@ -90,7 +90,9 @@ run were not traced one by one.
 The same model was built once more with the check's options and
 ``-fno-dfg``, which turns off the simulator's data-flow graph optimization.
 That model assigns all of its 71,955 nets outside the settle functions as
-well, and it passes the ``apb`` run from all zeros (``BENCH PASS``). The
+well, and it passes the ``apb`` run from all zeros and the ``silent`` and
+``workload`` runs from the random start of seed 1 (``BENCH PASS`` each; the
+other seven runs were not repeated on it). The
 four cells also evaluate correctly in the four-state simulator and in the
 own gate-level check on the kit's cell models. The fault lies in the
 two-state simulator's data-flow graph optimization, which leaves these four
