@@ -27,3 +27,11 @@ sim_result = if grep -q '^exit 0$$' $(1) && grep -q '^PASS' $(1); then \
 WORKLOAD_SIM = $(SIM) sim -f rtl/files.f $(wildcard rtl/models/*.sv) tb/dpd_tb_apb.sv tb/dpd_tb_solver.sv \
     tb/dpd_tb_streams.sv tb/dpd_tb_actuator.sv tb/deneb_dpd_tb.sv tests/power/workload_dump.sv \
     --top workload_dump --seed 1 +vcd_arrays +test=workload +dump_file=$(1) $(2) +period_ns=1.1111
+
+# The workload run on a netlist through the gate-level dump wrapper, which
+# ends with the window. $(1) is the netlist, $(2) the dump file, $(3) the
+# window's plusargs.
+WORKLOAD_GATE_SIM = $(SIM) sim -f $(CHECKS)/gate_activity/cells.f rtl/models/fakeram_256x128.sv \
+    rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv $(1) tb/dpd_tb_apb.sv tb/dpd_tb_solver.sv \
+    tb/dpd_tb_streams.sv tb/dpd_tb_actuator.sv tb/deneb_dpd_tb.sv tests/power/workload_gate_dump.sv \
+    --top workload_gate_dump --seed 1 -nospecify +test=workload +period_ns=1.1111 +scan_out_free +dump_file=$(2) $(3)
