@@ -7,8 +7,9 @@ the observation receiver's output (the feedback), forms an error and a row of
 20 basis terms for every feedback sample and band, folds the rows into one R
 factor per band by complex Givens rotations, solves the damped Gauss-Newton
 step by back-substitution and writes the updated coefficients to the actuator.
-The block is flat, in ASAP7, at 900 MHz, with about 51,000 standard cells and
-nine SRAM macros. The chip carries eight copies, one per transmit chain.
+The block is flat, in ASAP7, at 900 MHz, with 92,468 standard cells after
+synthesis and nine SRAM macros. The chip carries eight copies, one per
+transmit chain.
 
 Ports and registers are specified in the interface document
 (``doc/interface.rst``). This document gives the function, the numerics, the
@@ -53,6 +54,121 @@ Units
 
 ``ROT_CELLS`` is the number of internal rotation cells, 1 or 2. It is 2 in
 this design (see the size record in ``runs/``).
+
+Size
+----
+
+The first estimate of the block was about 51,000 standard cells. The frozen
+RTL synthesizes to 92,468 standard cells and the nine macros with
+``ROT_CELLS`` = 2, which is within the limit of 102,000 synthesized cells.
+The figures are from the synthesis of run ``final_r4``. Synthesis names only
+the registers by hierarchy, so ``scripts/unit_cells.py`` gives each gate to
+the unit of the nearest register that it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - estimate
+     - synthesized
+     - of them registers
+   * - capture controller
+     - 3,500
+     - 6,325
+     - 1,917
+   * - error and basis unit
+     - 7,000
+     - 7,827
+     - 1,779
+   * - QR array: two internal rotation cells
+     -
+     - 24,704
+     - 2,740
+   * - QR array: boundary cell
+     -
+     - 13,693
+     - 1,744
+   * - QR array: row buffer
+     -
+     - 9,955
+     - 3,024
+   * - QR array: scheduler, c and s banks, R-RAM ports
+     -
+     - 7,976
+     - 1,927
+   * - QR array, total
+     - 33,000
+     - 56,328
+     - 9,435
+   * - back-substitution solver
+     -
+     - 7,714
+     - 1,888
+   * - coefficient store and actuator port
+     -
+     - 10,895
+     - 3,051
+   * - back-substitution unit, total
+     - 5,000
+     - 18,609
+     - 4,939
+   * - APB registers and sequencer
+     - 2,500
+     - 3,009
+     - 818
+   * - reset synchronizers, clock gates, gates that drive only ports
+     -
+     - 370
+     - 36
+   * - total
+     - 51,000
+     - 92,468
+     - 18,924
+
+1,571 gates feed registers of more than one unit, 1,312 of them both the
+solver and the coefficient store. With such gates counted in none or in all
+of their units, the store lies between 9,602 and 10,978 cells and the solver
+between 7,665 and 9,054, and no other unit moves by more than 160 cells. A
+synthesis of the QR array on its own gives 53,800 cells (QR array, Size).
+
+The differences from the estimate have these causes:
+
+- QR array. The internal cells multiply R elements of 27 bits (the 32-bit
+  halves of a RAM word, rounded) by the 18-bit c and s, with three real
+  multipliers for each complex product, about 4,500 partial-product bits in
+  each cell. The boundary cell has its reciprocal square root table and
+  about 5,000 partial-product bits in the sum of squares, the Newton step
+  and the c and s products. Four rows are in flight to keep a row within its
+  cycle budget, so the row buffer holds 4 x 756 bits in flip-flops with
+  their write selects. The cells are pipelined to fit the 17-cycle loop at
+  900 MHz and hold 1,370 registers each, the boundary cell 1,744.
+- Back-substitution unit. The coefficient store holds the current and the
+  pending set (2 x 40 words of 32 bits) in 2,560 flip-flops, each bank read
+  through a 40-to-1 select, and the clk_tx FIFO holds 8 words of 39 bits. The
+  solver carries two 72-bit accumulators, a line of 20 complex d values in
+  1,280 flip-flops, a 32 x 17 multiplier and a divide that takes one
+  quotient bit a cycle.
+- Capture controller. The two asynchronous FIFOs hold 8 words of 57 and 66
+  bits (984 flip-flops), and the reference packing and the prologue take 256
+  and 192 more.
+- Error and basis unit, registers and sequencer. These are within 900 cells
+  of the estimate.
+- Register policy. Synthesis keeps every register under its RTL name and
+  polarity. A synthesis of the frozen RTL with the two register-keeping
+  settings taken out of a copy of the synthesis script (a trial, not kept
+  as a run) gave 91,679 standard cells, 789 (0.9%) fewer, with 155 fewer
+  registers (77 merged with equal ones, 78 constant). The policy is
+  therefore not a cause of the difference.
+- Retimed registers. The registers that the sign-off configuration lists as
+  retimed are the row buffer, renamed by its array dimensions, and 62 tag and
+  slot flip-flops. Their listing concerns names and next states, and does
+  not change the count.
+
+``ROT_CELLS`` = 1 gave 80,619 cells on the first RTL (First full
+synthesis). With one internal cell the cycle model gives 210.2 core cycles a
+row at ROWS = 512 (QR array, Schedule), against the limit of 115. With two
+cells it gives 112.2, and the testbench's workload run measures 112.4. The
+count therefore stays at two cells.
 
 Clocks
 ------

@@ -53,6 +53,15 @@ $(CHECKS)/clock_report.result: $(CHECKS)/lib/unpacked
 	@grep -h '^PASS\|^FAIL' $(CHECKS)/clock_report.log || true
 	@cat $(CHECKS)/fb_clk_tree.result $(CHECKS)/clk_core_tree.result > $@ 2>/dev/null || echo "FAIL clock report did not finish" > $@
 
+# TIMING RECORD
+# A report of the worst paths by clock, port group and crossing for the run
+# records. It is not one of the checks above and writes no pending row.
+.PHONY: timing-record
+timing-record: $(CHECKS)/lib/unpacked
+	@rm -f $(CHECKS)/timing_record.result $(CHECKS)/timing_record.rst
+	$(TIMING_ENV) $(CHECKS_PIN) $(OPENROAD) -exit -no_init scripts/timing_record.tcl > $(CHECKS)/timing_record.log 2>&1
+	@cat $(CHECKS)/timing_record.result
+
 # LAYOUT FIGURES
 $(CHECKS)/vt_share.result:
 	@mkdir -p $(@D)

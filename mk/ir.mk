@@ -3,7 +3,7 @@
 # at the typical corner stands in for it and says so in its result.
 IR_SOURCES ?= $(BUILD)/power_sources.toml
 
-.PHONY: $(CHECKS)/ir_estimate.result
+.PHONY: $(CHECKS)/ir_estimate.result $(CHECKS)/ir_estimate_gate.result
 
 $(CHECKS)/lib/unpacked_tt:
 	@mkdir -p $(@D)
@@ -33,4 +33,30 @@ $(CHECKS)/ir_estimate.result: $(CHECKS)/lib/unpacked_tt
 	@test -f $@ || cp $(ACTIVITY_DIR)/activity.result $@ 2>/dev/null || \
 	    if test -f $(ACTIVITY); then echo "FAIL IR estimate did not finish: $$(grep -m1 -s 'ERROR\|Error' $(CHECKS)/ir_estimate.log || echo 'no result')"; \
 	    else echo "FAIL no workload activity: $$(tail -1 $(ACTIVITY_DIR)/activity.log)"; fi > $@
+	@cat $@
+
+# GATE-LEVEL ACTIVITY
+# The same window of the workload run on the final netlist, four-state and
+# without delays, dumps every net and cell pin, so the second estimate reads
+# each net's own density where the first propagates register densities
+# through the logic. A zero-delay run has no glitches, so this figure is low
+# by their share. The cell models are those of the scan bench, as in the
+# gate-level bench.
+GATE_ACTIVITY_DIR = $(CHECKS)/gate_activity
+GATE_VCD = $(GATE_ACTIVITY_DIR)/workload_gate.vcd
+
+$(CHECKS)/ir_estimate_gate.result: $(CHECKS)/lib/unpacked_tt $(CHECKS)/scan_shift.result
+	@mkdir -p $(GATE_ACTIVITY_DIR)
+	@rm -f $@ $(GATE_VCD) $(GATE_ACTIVITY_DIR)/*.log $(GATE_ACTIVITY_DIR)/*.result
+	-ls $(CHECKS)/scan/cells/*.v > $(GATE_ACTIVITY_DIR)/cells.f
+	-$(CHECKS_PIN) $(call WORKLOAD_GATE_SIM,$(FINAL_NETLIST),$(GATE_VCD),$(WORKLOAD_WINDOW)) \
+	    > $(GATE_ACTIVITY_DIR)/workload_gate_sim.log 2>&1; echo "exit $$?" >> $(GATE_ACTIVITY_DIR)/workload_gate_sim.log
+	-log=$(GATE_ACTIVITY_DIR)/workload_gate_sim.log; \
+	if grep -q '^exit 0$$' $$log && grep -q '^DUMP off at' $$log && ! grep -q '^ERROR' $$log && test -s $(GATE_VCD); then \
+	    $(TIMING_ENV) OUT=$(GATE_ACTIVITY_DIR) SOURCES=$(IR_SOURCES) VCD=$(GATE_VCD) $(CHECKS_PIN) $(OPENROAD) -exit -no_init \
+	        scripts/ir_estimate.tcl > $(GATE_ACTIVITY_DIR)/ir_estimate_gate.log 2>&1; \
+	else echo "FAIL no gate-level dump: $$(grep -m1 '^ERROR\|error:\|^exit [1-9]' $$log || echo 'no DUMP off line'), see $$log" \
+	    > $(GATE_ACTIVITY_DIR)/ir_estimate_gate.result; fi
+	@cp $(GATE_ACTIVITY_DIR)/ir_estimate_gate.result $@ 2>/dev/null || \
+	    echo "FAIL gate-level IR estimate did not finish: $$(grep -m1 -s 'ERROR\|Error' $(GATE_ACTIVITY_DIR)/ir_estimate_gate.log || echo 'no result')" > $@
 	@cat $@

@@ -1,4 +1,6 @@
-set check_name ir_estimate
+# A gate-level dump gives the second estimate, which keeps its own result.
+set vcd_file [expr {[info exists ::env(VCD)] ? $::env(VCD) : ""}]
+set check_name [expr {$vcd_file eq "" ? "ir_estimate" : "ir_estimate_gate"}]
 set ::env(CORNERS) tt
 source scripts/timing_load.tcl
 
@@ -26,7 +28,7 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 foreach {net voltage} [list VDD $supply VSS 0.0] {
     if {![dict exists $points $net]} { fail "no $net sources in $sources_file" }
-    set stream [open $out_dir/ir_estimate_$net.vsrc w]
+    set stream [open $out_dir/${check_name}_$net.vsrc w]
     foreach point [dict get $points $net] {
         puts $stream [join [list {*}$point $source_size $voltage] ,]
     }
@@ -95,6 +97,107 @@ if {$activity_file ne ""} {
     }
 }
 
+# Gate level: the dump of the workload run on the netlist gives every net and
+# cell pin its own density, so nothing is propagated through the logic. The
+# vectorless figures stay only on pins that the dump does not name.
+if {$vcd_file ne ""} {
+    if {$activity_file ne ""} { fail "ACTIVITY and VCD both given, the estimate takes one of them" }
+    if {![file exists $vcd_file]} { fail "missing $vcd_file" }
+    set vcd_scope [expr {[info exists ::env(VCD_SCOPE)] ? $::env(VCD_SCOPE) : "workload_gate_dump/tb/dut"}]
+
+    # Window
+    set stream [open $vcd_file]
+    set unit_ps ""
+    set dump_start ""
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\$timescale\s+(\d+)\s*(fs|ps|ns)\s+\$end} $line -> count unit]} {
+            set unit_ps [expr {$count * [dict get {fs 0.001 ps 1.0 ns 1000.0} $unit]}]
+        }
+        if {[regexp {^#(\d+)\s*$} $line -> dump_start]} break
+    }
+
+    # The $dumpoff block at the end sets every variable unknown, which is
+    # several MB here, so the last time step is sought further back each try.
+    set size [file size $vcd_file]
+    set dump_end ""
+    for {set back 4000000} {$dump_end eq ""} {set back [expr {4 * $back}]} {
+        seek $stream [expr {max(0, $size - $back)}]
+        set times [regexp -all -inline -line {^#\d+} [read $stream]]
+        if {[llength $times] > 0} { set dump_end [string range [lindex $times end] 1 end] }
+        if {$back >= $size} break
+    }
+    close $stream
+    if {$unit_ps eq "" || $dump_start eq "" || $dump_end eq ""} { fail "no timescale or no time steps in $vcd_file" }
+    set window_ns [list [expr {$dump_start * $unit_ps / 1e3}] [expr {$dump_end * $unit_ps / 1e3}]]
+    if {[lindex $window_ns 1] <= [lindex $window_ns 0]} { fail "empty window in $vcd_file" }
+
+    if {[catch {tee -variable vcd_report [list read_vcd -scope $vcd_scope $vcd_file]} message]} {
+        fail "$vcd_file stopped: $message"
+    }
+    if {![regexp {Annotated (\d+) pin activities} $vcd_report -> vcd_pins]} { fail "no annotation count from read_vcd" }
+    report_activity_annotation
+
+    # Coverage of nets and registers
+    # Pins of the clock trees take the clocks' activity whatever the dump
+    # holds, so those nets are counted apart. The SRAM outputs are reported
+    # but left out of the register count.
+    set srams [get_cells -filter "ref_name =~ fake*"]
+    set sram_outputs [dict create]
+    foreach pin [get_pins -of_objects $srams -filter "direction == output"] {
+        dict set sram_outputs [get_full_name $pin] 1
+    }
+    set nets 0
+    set nets_found 0
+    set clock_nets 0
+    set unmatched {}
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        set origin [lindex [get_property $pin activity] 2]
+        if {$origin eq "clock"} {
+            incr clock_nets
+            continue
+        }
+        incr nets
+        if {$origin eq "vcd"} {
+            incr nets_found
+        } elseif {[llength $unmatched] < 10} {
+            lappend unmatched "[get_full_name $pin] ($origin)"
+        }
+    }
+    set flops 0
+    set flops_found 0
+    set flops_density 0.0
+    set sram_found 0
+    foreach pin [all_registers -output_pins] {
+        lassign [get_property $pin activity] density duty origin
+        if {[dict exists $sram_outputs [get_full_name $pin]]} {
+            if {$origin eq "vcd"} { incr sram_found }
+            continue
+        }
+        incr flops
+        if {$origin eq "vcd"} {
+            incr flops_found
+            set flops_density [expr {$flops_density + $density}]
+        }
+    }
+    if {$nets == 0 || $flops == 0} { fail "no nets or no register outputs to annotate" }
+    set nets_share [expr {100.0 * $nets_found / $nets}]
+    set flops_share [expr {100.0 * $flops_found / $flops}]
+    puts [format "Activity from %s (%s): %d pins annotated, %d of %d nets (%.1f%%) outside %d clock tree nets, %d of %d register outputs (%.1f%%), %d of %d SRAM outputs" \
+        $vcd_file $vcd_scope $vcd_pins $nets_found $nets $nets_share $clock_nets $flops_found $flops $flops_share \
+        $sram_found [dict size $sram_outputs]]
+    foreach name $unmatched { puts "  not in the dump: $name" }
+    if {$flops_found > 0} {
+        puts [format "Mean %.4f transitions a register per clk_core cycle" \
+            [expr {$flops_density / $flops_found * [sta::time_ui_sta $core_period]}]]
+    }
+    if {$nets_share < $matched_limit || $flops_share < $matched_limit} {
+        fail [format "%d of %d nets (%.1f%%) and %d of %d register outputs (%.1f%%) annotated from %s, under %.0f%%" \
+            $nets_found $nets $nets_share $flops_found $flops $flops_share $vcd_file $matched_limit]
+    }
+    set activity_note [format "gate-level activity from %.0f to %.0f ns, %d of %d nets (%.1f%%) and %d of %d register outputs annotated" \
+        {*}$window_ns $nets_found $nets $nets_share $flops_found $flops]
+}
+
 # POWER
 # Each SRAM draws 3 mW on top of its own Liberty power. A power set on an
 # instance replaces its Liberty power in the grid analysis, so each SRAM is
@@ -131,8 +234,8 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set drops [dict create]
 foreach net {VDD VSS} {
     if {[catch {
-        set command [list analyze_power_grid -net $net -corner tt -vsrc $out_dir/ir_estimate_$net.vsrc]
-        if {[info exists ::env(VOLTAGE_DIR)]} { lappend command -voltage_file $::env(VOLTAGE_DIR)/ir_estimate_$net.csv }
+        set command [list analyze_power_grid -net $net -corner tt -vsrc $out_dir/${check_name}_$net.vsrc]
+        if {[info exists ::env(VOLTAGE_DIR)]} { lappend command -voltage_file $::env(VOLTAGE_DIR)/${check_name}_$net.csv }
         tee -variable grid_report $command
     } message]} {
         fail "$net analysis stopped: $message"
@@ -153,7 +256,7 @@ dict for {net percent} $drops {
 set line [format "%s VDD %.2f%% VSS %.2f%% of %.2f V at %.1f mW (estimate: %s, SRAMs at %.0f mW)" \
     $verdict [dict get $drops VDD] [dict get $drops VSS] $supply $power_mw $activity_note [expr {1e3 * $sram_power}]]
 puts $line
-set result [open $out_dir/ir_estimate.result w]
+set result [open $out_dir/$check_name.result w]
 puts $result $line
 close $result
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

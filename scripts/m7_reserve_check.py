@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold the final DEF to the M7 reservation: blocked track share and no signal wire in the blockages."""
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -36,8 +37,9 @@ def overlaps(a, b):
 
 # TECHNOLOGY
 def read_tech(path):
-    """Default width of the layer and the layer's shape in every fixed via, in microns."""
+    """Default width and spacing of the layer and the layer's shape in every fixed via, in microns."""
     width = None
+    spacing = None
     vias = {}
     layer = None
     via = None
@@ -50,6 +52,8 @@ def read_tech(path):
             layer = words[1]
         elif words[0] == "WIDTH" and layer == LAYER and via is None and width is None:
             width = float(words[1])
+        elif words[0] == "SPACING" and layer == LAYER and via is None and spacing is None and len(words) == 3:
+            spacing = float(words[1])
         elif words[0] == "END" and len(words) > 1 and words[1] == layer and via is None:
             layer = None
         elif words[0] == "VIA" and len(words) >= 2:
@@ -62,9 +66,9 @@ def read_tech(path):
             vias.setdefault(via, []).append(tuple(float(value) for value in words[1:5]))
         elif via is not None and words[0] == "END" and len(words) > 1 and words[1] == via:
             via = None
-    if width is None:
-        raise Unreadable("no width for %s in %s" % (LAYER, path))
-    return width, vias
+    if width is None or spacing is None:
+        raise Unreadable("no width or spacing for %s in %s" % (LAYER, path))
+    return width, spacing, vias
 
 
 # DEF
@@ -72,8 +76,9 @@ def statements(lines):
     """Statements of a DEF section, each as a list of words."""
     words = []
     for line in lines:
-        words.extend(line.replace(";", " ; ").split())
-        while ";" in words:
+        line_words = line.replace(";", " ; ").split()
+        words.extend(line_words)
+        while ";" in line_words and ";" in words:
             end = words.index(";")
             yield words[:end]
             words = words[end + 1:]
@@ -211,6 +216,94 @@ def routed_shapes(words, width, vias):
     return shapes
 
 
+def special_shapes(words, vias):
+    """Shapes on the layer of one supply net's wiring, in database units."""
+    shapes = []
+    index = 0
+    layer = None
+    last = None
+    half = 0
+    while index < len(words):
+        word = words[index]
+        if word in ("ROUTED", "FIXED", "COVER", "NEW", "SHIELD"):
+            if word == "SHIELD":
+                index += 1
+            layer = words[index + 1]
+            half = int(words[index + 2]) // 2
+            last = None
+            index += 3
+            continue
+        if word == "+":
+            keyword = words[index + 1]
+            if keyword in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+                continue
+            if keyword == "RECT":
+                values = [int(value) for value in words[index + 3:index + 11] if value not in "()"]
+                if words[index + 2] == LAYER:
+                    shapes.append(tuple(values[:4]))
+                index += 11
+                continue
+            if keyword == "POLYGON" and words[index + 2] == LAYER:
+                raise Unreadable("supply polygon on %s" % LAYER)
+            layer = None
+            index += 2
+            continue
+        if layer is None:
+            index += 1
+            continue
+        if word == "(":
+            end = words.index(")", index)
+            values = words[index + 1:end]
+            if len(values) not in (2, 3):
+                raise Unreadable("supply point %s" % " ".join(values))
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            if last is not None and layer == LAYER:
+                shapes.append((min(last[0], x) - half, min(last[1], y) - half,
+                               max(last[0], x) + half, max(last[1], y) + half))
+            last = (x, y)
+            index = end + 1
+            continue
+        if word not in vias:
+            raise Unreadable("word %s in a supply route" % word)
+        if last is None:
+            raise Unreadable("supply via %s without a point" % word)
+        orient = "N"
+        if index + 1 < len(words) and words[index + 1] in ORIENTS:
+            orient = words[index + 1]
+            index += 1
+        for rect in vias[word]:
+            x1, y1, x2, y2 = turn(rect, orient)
+            shapes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+        index += 1
+    return shapes
+
+
+def pin_shapes(text):
+    """Shapes of the block's pins on the layer, in database units."""
+    shapes = []
+    for words in statements(section(text, "PINS") or []):
+        if not words or words[0] != "-":
+            continue
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                place = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
+        for index, word in enumerate(words):
+            if word == "LAYER" and words[index + 1] == LAYER:
+                if place is None:
+                    raise Unreadable("pin %s on %s without a place" % (words[1], LAYER))
+                first = words.index("(", index)
+                second = words.index("(", first + 1)
+                values = [int(words[first + 1]), int(words[first + 2]), int(words[second + 1]), int(words[second + 2])]
+                x1, y1, x2, y2 = turn(tuple(values), place[2])
+                shapes.append((place[0] + x1, place[1] + y1, place[0] + x2, place[1] + y2))
+            elif word == "POLYGON" and words[index + 1] == LAYER:
+                raise Unreadable("pin polygon on %s" % LAYER)
+    return shapes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -228,11 +321,12 @@ def main():
     try:
         if not os.path.exists(args.def_file):
             raise Unreadable("missing %s" % args.def_file)
-        width_um, tech_vias = read_tech(args.lef)
+        width_um, spacing_um, tech_vias = read_tech(args.lef)
         text = open(args.def_file).read()
         dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
         width = round(width_um * dbu)
+        spacing = round(spacing_um * dbu)
 
         # TRACK CAPACITY
         tracks = re.findall(r"^TRACKS X (-?\d+) DO (\d+) STEP (\d+) LAYER %s ;" % LAYER, text, re.M)
@@ -281,6 +375,7 @@ def main():
         wired = 0
         shapes_checked = 0
         intrusions = []
+        layer_shapes = []
         for words in statements(lines):
             if not words or words[0] != "-":
                 continue
@@ -293,12 +388,46 @@ def main():
             wired += 1
             for shape in routed_shapes(words, net_width, vias):
                 shapes_checked += 1
+                layer_shapes.append(shape)
                 for rect in blockages:
                     if overlaps(shape, rect):
                         intrusions.append((net, shape))
                         break
         if wired == 0:
             raise Unreadable("no routed signal net")
+
+        # FREE TRACKS
+        # A reserved track lies with its whole wire width inside the
+        # blockages over the die's full height. It is free when no shape of
+        # the block on the layer, signal, supply or pin, comes within the
+        # layer's spacing of that wire anywhere along it.
+        supply_lines = section(text, "SPECIALNETS")
+        if supply_lines is None:
+            raise Unreadable("no SPECIALNETS section")
+        supply_shapes = []
+        for words in statements(supply_lines):
+            if words and words[0] == "-":
+                supply_shapes.extend(special_shapes(words, vias))
+        layer_shapes.extend(supply_shapes)
+        layer_shapes.extend(pin_shapes(text))
+        reserved = []
+        for x in sorted(set(positions)):
+            spans = sorted((rect[1], rect[3]) for rect in blockages
+                           if rect[0] <= x - width // 2 and x + width // 2 <= rect[2])
+            covered_to = die[1]
+            for low, high in spans:
+                if low > covered_to:
+                    break
+                covered_to = max(covered_to, high)
+            if covered_to >= die[3]:
+                reserved.append(x)
+        reach = width // 2 + spacing
+        obstructed = set()
+        for shape in layer_shapes:
+            first = bisect.bisect_right(reserved, shape[0] - reach)
+            last = bisect.bisect_left(reserved, shape[2] + reach)
+            obstructed.update(reserved[first:last])
+        free = len(reserved) - len(obstructed)
     except Unreadable as error:
         finish("FAIL", "cannot measure: %s" % error)
     except (AttributeError, ValueError, IndexError, KeyError) as error:
@@ -308,8 +437,10 @@ def main():
           (wired, shapes_checked, LAYER, len(intrusions)))
     for net, shape in intrusions[:20]:
         print("  %s at (%.3f %.3f) (%.3f %.3f)" % ((net,) + tuple(value / dbu for value in shape)))
-    summary = "%.1f%% of %s track length blocked, %d signal shapes in the blockages" % (
-        100 * share, LAYER, len(intrusions))
+    print("%d supply shapes on %s, %d of %d tracks inside the blockages from edge to edge, %d of them free, "
+          "%d obstructed" % (len(supply_shapes), LAYER, len(reserved), len(set(positions)), free, len(obstructed)))
+    summary = "%.1f%% of %s track length blocked, %d signal shapes in the blockages, %d of %d tracks free edge to edge" % (
+        100 * share, LAYER, len(intrusions), free, len(set(positions)))
     if share < LEAST_SHARE or intrusions:
         finish("FAIL", summary)
     finish("PASS", summary)

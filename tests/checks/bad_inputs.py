@@ -174,6 +174,65 @@ def ir_activity(args):
     write(args.out, text)
 
 
+# IR GATE VCD
+# A dump of the netlist's own nets without the cell pins below them, as a
+# depth-1 dump writes it. Every net toggles twice, and read_vcd can place
+# none of them on a cell pin.
+def ir_gate_vcd(args):
+    text = open(args.source).read()
+    nets = re.findall(r"^\s*wire\s+(\w+)\s*;", text, re.M)
+    if not nets:
+        sys.exit("no wires in %s" % args.source)
+    codes = []
+    for index in range(len(nets)):
+        code = ""
+        while True:
+            code += chr(33 + index % 94)
+            index //= 94
+            if index == 0:
+                break
+        codes.append(code)
+    lines = ["$timescale 1 ns $end"]
+    lines += ["$scope module %s $end" % scope for scope in ("workload_gate_dump", "tb", "dut")]
+    lines += ["$var wire 1 %s %s $end" % (code, net) for code, net in zip(codes, nets)]
+    lines += ["$upscope $end"] * 3 + ["$enddefinitions $end"]
+    for time, value in ((60000, "0"), (61000, "1"), (62000, "0")):
+        lines.append("#%d" % time)
+        if time == 60000:
+            lines.append("$dumpvars")
+        lines += [value + code for code in codes]
+        if time == 60000:
+            lines.append("$end")
+    print("%d nets dumped without their cell pins" % len(nets))
+    write(args.out, "\n".join(lines) + "\n")
+
+
+# VIEWS
+# Links to the hand-off views with the functional SDC copied and fb_clk's
+# create_clock line taken out, so the lanes and every fb_clk register lose
+# their clock.
+def views_sdc(args):
+    os.makedirs(args.out, exist_ok=True)
+    for name in sorted(os.listdir(args.source)):
+        if name != "func.sdc" and os.path.isfile(os.path.join(args.source, name)):
+            os.symlink(os.path.abspath(os.path.join(args.source, name)), os.path.join(args.out, name))
+    text = open(os.path.join(args.source, "func.sdc")).read()
+    text = replace_once(text, r"^create_clock -name fb_clk .*\n", "", "the create_clock of fb_clk")
+    write(os.path.join(args.out, "func.sdc"), text)
+
+
+# TIMING RECORD
+# The functional constraints without the APB input delays, so the APB input
+# group of the timing record has no constrained path.
+def timing_sdc(args):
+    lines = open(args.source).read().split("\n")
+    kept = [line for line in lines if not (line.startswith("set_input_delay {*}$apb ") and "apb_psel" in line)]
+    if len(lines) - len(kept) != 2:
+        sys.exit("expected two APB input delay lines in %s, found %d" % (args.source, len(lines) - len(kept)))
+    print("%d APB input delay lines taken out" % (len(lines) - len(kept)))
+    write(args.out, "\n".join(kept))
+
+
 # PENDING ROWS
 # The results of the final layout with the vt share result of the bad DEF in
 # place of its own.
@@ -191,7 +250,8 @@ def pending_rows(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["vt_share", "outline", "m7_reserve", "floorplan", "scan_shift",
-                                         "scan_order", "reset_xprop", "pending_rows", "gate_sim", "ir_activity"])
+                                         "scan_order", "reset_xprop", "pending_rows", "gate_sim", "ir_activity",
+                                         "ir_gate_vcd", "views_sdc", "timing_sdc"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", help="file or folder that the bad input is copied from")
     parser.add_argument("--chains", help="scan chain list")

@@ -8,7 +8,7 @@ CPUS=${SELFTEST_CPUS:-13-14}
 PIN="taskset -c $CPUS"
 OPENROAD=${OPENROAD:-openroad}
 FINAL_DEF=$BUILD/final/deneb_dpd.def
-ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate check_floorplan pending_rows"
+ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate ir_estimate_gate check_floorplan pending_rows views_check timing_record"
 CHECKS=${*:-$ALL}
 missed=0
 
@@ -48,6 +48,19 @@ unpack_liberty() {
         esac
     done
     touch "$OUT/lib/unpacked"
+}
+
+# The IR estimates run at TT, so those files are unpacked beside the others.
+unpack_liberty_tt() {
+    [ -f "$OUT/lib_tt/unpacked" ] && return
+    mkdir -p "$OUT/lib_tt"
+    for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*.lib*; do
+        case $file in
+            *.gz) gunzip -c "$file" > "$OUT/lib_tt/$(basename "$file" .gz)" ;;
+            *) cp "$file" "$OUT/lib_tt/" ;;
+        esac
+    done
+    touch "$OUT/lib_tt/unpacked"
 }
 
 # The wires of the final layout are extracted, and the inserted buffers
@@ -170,16 +183,9 @@ for check in $CHECKS; do
         ;;
     ir_estimate)
         # The workload activity file of make checks with every register under
-        # its RTL name, so the layout holds none of its pins. The estimate runs
-        # at TT, so those Liberty files are unpacked beside the others.
+        # its RTL name, so the layout holds none of its pins.
         dir=$(fresh ir_estimate)
-        mkdir -p "$OUT/lib_tt"
-        for file in "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*.lib*; do
-            case $file in
-                *.gz) gunzip -c "$file" > "$OUT/lib_tt/$(basename "$file" .gz)" ;;
-                *) cp "$file" "$OUT/lib_tt/" ;;
-            esac
-        done
+        unpack_liberty_tt
         status=0
         if $PIN python3 tests/checks/bad_inputs.py ir_activity --source "${IR_ACTIVITY:-$BUILD/checks/activity/workload_activity.tcl}" \
                 --out "$dir/workload_activity.tcl" > "$dir/input.log" 2>&1; then
@@ -191,6 +197,23 @@ for check in $CHECKS; do
         rm -f "$dir/extracted.spef"
         verdict ir_estimate "$status" "$(first_line "$dir/ir_estimate.result")" "$dir/ir_estimate.result" \
             "registers matched by"
+        ;;
+    ir_estimate_gate)
+        # A dump of the final netlist's nets alone, without the cell pins, so
+        # the layout gets none of its activity.
+        dir=$(fresh ir_estimate_gate)
+        unpack_liberty_tt
+        status=0
+        if $PIN python3 tests/checks/bad_inputs.py ir_gate_vcd --source "$BUILD/final/deneb_dpd.v" \
+                --out "$dir/workload_gate.vcd" > "$dir/input.log" 2>&1; then
+            DEF=$FINAL_DEF SDC=constraints/func.sdc LIB_DIR=$OUT/lib_tt OUT=$dir SPEF= PARASITICS=extract \
+                SOURCES=$BUILD/power_sources.toml VCD=$dir/workload_gate.vcd \
+                $PIN "$OPENROAD" -exit -no_init -threads 2 scripts/ir_estimate.tcl > "$dir/ir_estimate_gate.log" 2>&1
+            status=$?
+        fi
+        rm -f "$dir/extracted.spef" "$dir/workload_gate.vcd"
+        verdict ir_estimate_gate "$status" "$(first_line "$dir/ir_estimate_gate.result")" "$dir/ir_estimate_gate.result" \
+            "nets (0.0%) and 0 of"
         ;;
     check_floorplan)
         # The check reads the floorplan DEF, the chain list and the flow's
@@ -204,6 +227,22 @@ for check in $CHECKS; do
         verdict check_floorplan "$status" "$(grep -m1 '^FAIL' "$dir/check.log")" "$dir/check.log" \
             "FAIL u_ref_ram_0.u_macro is turned FS" "^FAIL"
         ;;
+    timing_record)
+        # The final layout with constraints that leave the APB inputs
+        # unconstrained, so one path group of the record is empty.
+        dir=$(fresh timing_record)
+        unpack_liberty
+        status=0
+        if $PIN python3 tests/checks/bad_inputs.py timing_sdc --source constraints/func.sdc --out "$dir/func.sdc" \
+                > "$dir/input.log" 2>&1; then
+            DEF=$FINAL_DEF SDC=$dir/func.sdc LIB_DIR=$OUT/lib OUT=$dir SPEF= PARASITICS=extract \
+                $PIN "$OPENROAD" -exit -no_init -threads 2 scripts/timing_record.tcl > "$dir/timing_record.log" 2>&1
+            status=$?
+        fi
+        rm -f "$dir/extracted.spef"
+        verdict timing_record "$status" "$(first_line "$dir/timing_record.result")" "$dir/timing_record.log" \
+            "FAIL timing_record: no setup path in APB inputs at ss" "^FAIL"
+        ;;
     pending_rows)
         # The results of the final layout, with the vt share result of the
         # bad DEF above in place of its own.
@@ -216,6 +255,19 @@ for check in $CHECKS; do
         status=$?
         verdict pending_rows "$status" "FAIL $(grep -m1 '^deneb_dpd_vt_share' "$dir/pending")" "$dir/pending" \
             "deneb_dpd_vt_share" "^deneb_dpd_"
+        ;;
+    views_check)
+        # The hand-off views with the create_clock of fb_clk taken out of
+        # func.sdc. The check's own Liberty copies are those of the real build.
+        dir=$(fresh views_check)
+        status=0
+        if $PIN python3 tests/checks/bad_inputs.py views_sdc --source "$BUILD/views" --out "$dir/views" > "$dir/input.log" 2>&1; then
+            make --no-print-directory views-check BUILD="$BUILD" VIEWS="$dir/views" VIEW_CHECK="$dir" \
+                SIGNOFF_RUN="${SIGNOFF_RUN:-$BUILD/signoff/deneb_dpd}" CPUS="$CPUS" THREADS=2 > "$dir/check.log" 2>&1
+            status=$?
+        fi
+        verdict views_check "$status" "$(first_line "$dir/views_check.result")" "$dir/views_check.result" \
+            "FAIL func SS setup group fb_clk: no views figure"
         ;;
     *)
         printf "%-16s MISSED  no such check\n" "$check"
