@@ -112,10 +112,22 @@ build of the final netlist with and without ``-fno-dfg`` (about 16 minutes
 each on six cores): without it the four nets are never updated and the
 ``apb`` run fails at 5,016.3 ns, with it the run passes.
 
-What stays open
----------------
+Run final_r5
+------------
 
-The gatesim row stays open as a fault of the sign-off command's simulator,
-and power and ir with it, because their activity comes from the same
-simulation. The own gate-level check (``scripts/README.rst``) stands in for
-gatesim. The design and the netlist are not changed for this.
+In the whole sign-off run of ``final_r5`` (commit 4847a49) the same check
+passed every run on both netlists, and the power check's workload run on
+the final netlist passed as well. The synthesized netlist is byte for byte
+that of ``final_r4``, so the netlist did not mend it. What changed is the
+testbench (commit 4299cde added the presetn sweep), and with it the model
+that the simulator builds from bench and netlist together. That model of
+the final netlist assigns all of its 68,728 nets outside the settle
+functions, where the model of ``final_r4`` left the four cells above in
+them.
+
+The fault is the simulator's and depends on the shape of the whole model,
+so a later change of the bench or of the netlist can bring it back. The
+trace above is the way to tell it from a design fault, and the own
+gate-level check in the four-state simulator (``scripts/README.rst``) stays
+in ``make checks`` beside sign-off's gatesim. The design and the netlist
+were not changed for this.
