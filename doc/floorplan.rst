@@ -286,15 +286,15 @@ simulation fails (README, Status). The own estimate
 its Liberty power plus 3 mW) now takes the workload's activity: the RTL
 workload run is dumped over 2 us of the first fold, the busiest phase, and
 every register of the netlist takes its RTL bit's transition density
-(``scripts/README.rst``). On run ``final_r4`` that gives 180.7 mW, about
-4.5 W/mm2 against the plan's 1.8, and 3.04% on VDD and 2.30% on VSS, so
-VDD misses the 3% limit by 0.04 points. With the vectorless activity of the
-earlier runs (125.7 mW) the same grid gave 2.56% and 1.46% on ``grid_r2``,
-against 5.57% and 3.26% in ``grid_r1`` and 15.9% and 35.4% on the grid of
-``final_r3``. In the vectorless trial's voltage map the worst drop lay on
-the two east R RAMs; the worst node at the workload's activity was not
-read, since the check keeps no map. Most of the
+(``scripts/README.rst``). On run ``final_r5``, with the 408 nm straps over
+the R RAMs, that gives 180.8 mW, about 4.5 W/mm2 against the plan's 1.8,
+and 2.63% on VDD and 2.24% on VSS. The grid of ``final_r4``, with 120 nm
+straps there, gave 3.04% and 2.30% at the same activity, a miss of the 3%
+limit. With the vectorless activity of the earlier runs (125.7 mW) the grid
+of ``grid_r2`` gave 2.56% and 1.46%, against 5.57% and 3.26% in ``grid_r1``
+and 15.9% and 35.4% on the grid of ``final_r3``. The worst VDD node of
+``final_r4`` lay on the supply pins of the two east R RAMs, in the strip
+past the last VDD bump column (``runs/grid_r3.rst``). Most of the
 workload's extra power is in the rotation cells' multipliers, where the
-analysis propagates register densities through the logic; that
-propagation has not been checked against a gate-level simulation, and the
-estimate's model has not been checked against another solver.
+analysis propagates register densities through the logic. The estimate's
+model has not been checked against another solver.

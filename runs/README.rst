@@ -100,6 +100,15 @@ reached, macros excluded.
      - 0
      - 0
      - 16,444
+   * - ``final_r5``
+     - routed, functional and shift ECO, 408 nm M5 straps over the R RAMs,
+       whole sign-off (SIGNOFF PASS)
+     - +60.4 (sign-off, SS)
+     - 0
+     - +9.9 functional, +9.9 shift (sign-off, FF)
+     - 0 (2 M3 edges over the adjusted capacity, with free tracks)
+     - 0
+     - 16,448
 
 Records:
 
@@ -125,3 +134,11 @@ Records:
   the residual RAM, the feedback RAMs stacked without a channel), the
   layout without overflow, the IR estimate at the workload's activity and
   the whole sign-off run of ``make signoff`` on it.
+- ``gatesim_trace.rst``: the gate-level simulation fault of the sign-off
+  command traced to four cells that its two-state model never updates,
+  and why it did not show on ``final_r5``.
+- ``grid_r3.rst``: the drop map of ``final_r4`` and the grid trials on its
+  routed database that led to the wider M5 straps over the R RAMs.
+- ``final_r5.rst``: the layout with those straps, the whole sign-off run
+  of ``make signoff`` on it (SIGNOFF PASS), the own checks and the timing
+  record of the closed layout.
