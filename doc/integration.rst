@@ -39,16 +39,22 @@ or its tool run fails, and then removes what it had written.
      - final database, fill and tap cells left out
    * - timing models
      - ``deneb_dpd_ss.lib``, ``deneb_dpd_ff.lib``, ``deneb_dpd_tt.lib``
-     - final database, one session per corner, by ``write_timing_model``
+     - final database and the corner's SPEF, one session per corner, by
+       ``write_timing_model``
    * - parasitics
      - ``deneb_dpd_ss.spef``, ``deneb_dpd_ff.spef``, ``deneb_dpd_tt.spef``
-     - extraction of the final layout with the kit's rules
+     - final DEF, extracted once by OpenROAD with the kit's rules
    * - constraints
      - ``func.sdc``, ``shift.sdc``
-     - the committed SDC of each mode, copied unchanged
+     - the committed SDC of each mode, read on the final DEF with the SS and
+       FF parasitics and every clock propagated, written out by OpenROAD's
+       ``write_sdc``
    * - feedback pin order
      - ``fb_pin_order.txt``
      - written by the floorplan stage, checked against the final pins
+   * - feedback pin table
+     - ``fb_pin_table.rst``
+     - final DEF, by ``scripts/fb_pin_table.py``
 
 Notes on the views:
 
@@ -59,20 +65,41 @@ Notes on the views:
   extracted parasitics, from a copy of the functional SDC without
   ``set_driving_cell``. The chip brings its own drivers, and a driver in the
   SDC would be counted into every arc of the model.
-- The kit's extraction rules hold one process corner, so the three SPEF
-  files describe the same resistance and capacitance. Each is extracted
-  afresh in its own corner's session.
+- The kit's extraction rules hold one process corner, so one extraction
+  serves every corner and the three SPEF files are copies of it. OpenROAD
+  extracts the final DEF with the platform's via resistances, and the timing
+  models read the same SPEF, so a flat chip run and the models see the same
+  wires.
 - The SRAM macros have no layout in the kit. They stay empty cells in the
   GDS, and the chip's GDS merge must accept them empty.
 - The model's ``area`` is the sum of the block's cell areas, not its
   outline. Take the size from the LEF.
 - The model leaves out exceptions that end on a clock (the block's crossing
-  bounds). In the views of run ``final_r4`` every data port has arcs to its
-  own clock only, so no port arc depends on them. The reset inputs have
-  recovery and removal arcs to each clock that they clear.
+  bounds). In the views of run ``final_r5`` every data port has arcs to its
+  own clock only, so no port arc depends on them. The reset inputs have a
+  setup arc (the 1.0 ns bound of the route) to each clock that they clear,
+  and no hold arc, because the functional SDC cuts hold on them.
+- The hand-off SDC is plain SDC. It holds no ``source`` and no procedure
+  call, states its units (``set_units -time ps -capacitance fF``), and reads
+  in a fresh OpenROAD or OpenSTA session with the kit's Liberty and
+  ``deneb_dpd_logic.v``. Read the cell Liberty ahead of the SRAM views, which
+  are in ns. The driving cell carries no library name, so the file reads at
+  every corner. The comments of the committed constraints, with the reason
+  for each exception, stay in ``constraints/``.
 - There is no model of shift mode. In shift, ``scan_en`` and ``scan_mode``
   are held at 1, and the chip times the chains flat from
   ``deneb_dpd_logic.v``, the SPEF and ``shift.sdc``.
+- The hand-off ``shift.sdc`` holds ``scan_en`` at 1 on the SE pin of every
+  scan flop, not at the port as ``constraints/shift.sdc`` does. The port
+  also drives the SE pins of the three ``ICGx1`` clock gates
+  (``u_cg_err_basis``, ``u_cg_qr``, ``u_cg_back_sub``). The kit's cell
+  times CLK to GCLK by two conditional arcs for the falling output and one
+  arc without a condition for both edges, and once SE is constant 1,
+  OpenROAD and OpenSTA use only the falling arc. The registers behind the
+  gates would then be untimed in shift. With the gates' SE pins left free,
+  both edges pass, as they do in sign-off. A chip run that holds
+  ``scan_en`` at its own port must hold it at the same pins instead, or
+  those registers go untimed.
 
 Clocks
 ------
@@ -89,17 +116,17 @@ Clocks
      - chip PLL, 900 MHz
      - 1111.1 ps
      - rising
-     - 243 to 298, 147 to 179
+     - 241 to 297, 146 to 179
    * - ``fb_clk``
      - forwarded with the feedback lanes, 491.52 MHz
      - 2034.5 ps
      - both
-     - 17 to 82, 11 to 51
+     - 17 to 83, 11 to 52
    * - ``clk_tx``
      - actuator sample clock, 245.76 MHz
      - 4069.0 ps
      - rising
-     - 128 to 149, 81 to 95
+     - 131 to 152, 82 to 97
    * - ``pclk``
      - APB, 100 MHz
      - 10000 ps
@@ -115,7 +142,7 @@ The four functional clocks are asynchronous to each other, and the block
 resolves every crossing internally. The chip needs no path between them.
 Insertion is the model's clock tree path (``min_clock_tree_path`` to
 ``max_clock_tree_path``) at zero input slew, read from the views of run
-``final_r4`` by ``scripts/view_figures.py``. The short end of fb_clk is the
+``final_r5`` by ``scripts/view_figures.py``. The short end of fb_clk is the
 capture branch to the 16 lane flops. The chip balances its own
 registers that talk to the block against these figures.
 
@@ -165,7 +192,7 @@ that the window above still holds at the block's pins. Inside the block, each
 lane's pin-to-flop delay must match the fb_clk arrival within plus or minus
 40 ps on both edges, which the block's lane table measures. The models give
 the window that the capture flops need at the pins, read here at zero slew
-from the views of run ``final_r4``. It lies well inside the 250 ps that the
+from the views of run ``final_r5``. It lies well inside the 250 ps that the
 receiver guarantees.
 
 .. list-table::
@@ -180,17 +207,53 @@ receiver guarantees.
      - 15 to 21 ps
      - -1 to 12 ps
      - 1 to 22 ps
-     - -2 to 28 ps
+     - -1 to 28 ps
    * - FF
      - 7 to 11 ps
      - 0 to 11 ps
      - 3 to 13 ps
      - 2 to 15 ps
 
-Other ports are timed against the block's mean register arrival by the
-sign-off environment's SDC helper (``at_mean_arrival``), which both SDC files
-source. A flat chip run with these SDC files must provide that procedure.
-The models already fold the block's clock trees into the port arcs.
+Other ports are timed against the block's mean register arrival. In the
+hand-off SDC each of these delays names, with ``-reference_pin``, the clock
+pin of the register whose arrival is nearest that mean at SS and at FF, so a
+chip run needs no helper procedure. The models already fold the block's
+clock trees into the port arcs. In the views of run ``final_r5`` the
+reference pins are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference pin
+     - arrival SS, FF (ps)
+     - sign-off mean SS, FF (ps)
+   * - ``clk_core``
+     - ``u_qr.buffer[3][2][24]$_DFFE_PP_/CLK``
+     - 277.90, 166.37
+     - 277.89, 166.37
+   * - ``fb_clk``
+     - ``u_capture.u_fb_fifo.memory[4][1]$_DFFE_PP_/CLK``
+     - 98.88, 56.91
+     - 98.47, 57.33
+   * - ``clk_tx``
+     - ``u_capture.u_ref_fifo.memory[6][36]$_DFFE_PP_/CLK``
+     - 162.65, 97.90
+     - 162.53, 97.85
+   * - ``pclk``
+     - ``u_apb.mu_q[2]$_DFFE_PP_/CLK``
+     - 88.35, 52.46
+     - 88.34, 52.45
+   * - ``scan_clk`` (shift)
+     - ``u_err_basis.u_row_fifo.memory[0][0]$_DFFE_PP_/CLK``
+     - 266.48, 158.72
+     - 264.53, 158.33
+
+The arrivals are those of the view check below, on the hand-off SPEF, and
+the means are those of the sign-off run of the same layout. Sign-off's own
+shift constraints name the same scan_clk pin, so its 1.95 ps at SS is that
+register's distance from the mean, not a fault of the views. It leaves
+0.05 ps of the view check's 2.0 ps.
 
 Port drivers and loads
 ----------------------
@@ -198,8 +261,8 @@ Port drivers and loads
 The hand-off SDC assumes a ``BUFx4_ASAP7_75t_L`` driving every input and
 4.0 fF on every output, in both modes. The timing models carry no driver,
 and their output arcs are tables over the load. At
-SS the models give input pins of 0.6 to 4.1 fF (the clock ports 4.5 to
-11.4 fF) and a transition limit of 306 to 320 ps at every port. The
+SS the models give input pins of 0.6 to 3.6 fF (the clock ports 4.4 to
+11.5 fF) and a transition limit of 304 to 320 ps at every port. The
 chip must keep each input's transition under the model's ``max_transition``.
 
 Resets
@@ -236,26 +299,68 @@ Resets).
 Feedback pin order
 ------------------
 
-The lanes sit at a 2.16 um pitch on M4 around the middle of the west edge,
-with ``fb_clk`` at the centre and the lanes paired at equal distances on
-either side. ``fb_rst_n`` is 17.28 um below ``fb_clk``.
+The lanes sit at a 2.16 um pitch on M4 around the middle of the west edge.
+The table below is generated by ``scripts/fb_pin_table.py`` (``make
+fb-pin-table``) from the final DEF of run ``final_r5``. ``fb_clk`` is the
+fifth of the nine feedback pins, with four lanes on either side at equal
+distances, so that each pair of lanes sees the same length of clock branch.
+``fb_rst_n`` is on the same edge, 17.28 um below ``fb_clk``.
+
+.. Generated by scripts/fb_pin_table.py from final/deneb_dpd.def.
 
 .. list-table::
    :header-rows: 1
 
-   * - north to south
-     - ports
-   * - 1 to 4
-     - ``fb_lane[6]``, ``fb_lane[4]``, ``fb_lane[2]``, ``fb_lane[0]``
-   * - 5
-     - ``fb_clk``
-   * - 6 to 9
-     - ``fb_lane[1]``, ``fb_lane[3]``, ``fb_lane[5]``, ``fb_frame``
+   * - port (north to south)
+     - layer
+     - y (um, die)
+     - pitch to the next pin (um)
+   * - ``fb_lane[6]``
+     - M4
+     - 90.972
+     - 2.160
+   * - ``fb_lane[4]``
+     - M4
+     - 88.812
+     - 2.160
+   * - ``fb_lane[2]``
+     - M4
+     - 86.652
+     - 2.160
+   * - ``fb_lane[0]``
+     - M4
+     - 84.492
+     - 2.160
+   * - ``fb_clk``
+     - M4
+     - 82.332
+     - 2.160
+   * - ``fb_lane[1]``
+     - M4
+     - 80.172
+     - 2.160
+   * - ``fb_lane[3]``
+     - M4
+     - 78.012
+     - 2.160
+   * - ``fb_lane[5]``
+     - M4
+     - 75.852
+     - 2.160
+   * - ``fb_frame``
+     - M4
+     - 73.692
+     - 8.640
+   * - ``fb_rst_n``
+     - M4
+     - 65.052
+     -
 
 ``fb_pin_order.txt`` gives each port's y in die coordinates, as the
-floorplan asked for it. The pin placer may move a pin onto its M4 track, so
-``make views`` fails if any pin of the final layout is more than half an M4
-pitch (0.024 um) from its line in the file. The LEF holds the exact shapes.
+floorplan asked for it. The pin placer moved each pin onto its M4 track,
+18 nm below the requested line in run ``final_r5``, and ``make views`` fails
+if any pin of the final layout is more than half an M4 pitch (0.024 um) from
+its line in the file. The LEF holds the exact shapes.
 
 Power pins and bumps
 --------------------
@@ -296,7 +401,7 @@ Routes across the block
 -----------------------
 
 One third of the M7 tracks are left to the chip. They are 22 vertical
-stripes, 3.6 um wide every 10.8 um, the first from x = 8.28 to 11.88 um in die
+stripes, 3.84 um wide every 10.8 um, the first from x = 8.04 to 11.88 um in die
 coordinates, over the core height (y = 1.08 to 163.89 um). The block has no
 wire, strap or via in them over the core. The abstract keeps them open, and
 the chip may route vertical M7 wires there. Elsewhere the abstract obstructs
@@ -308,6 +413,14 @@ In the layout the stripes are routing blockages over the die's full height
 (y = 0 to 164.97 um), and on run ``final_r4`` no signal wire of the block
 lies in them, the 1.08 um margins beside the north and south pins included
 (the M7 reservation check, and a count of the final DEF's M7 wires).
+
+Of the block's 3,845 vertical M7 tracks (64 nm pitch), 1,309 lie with their
+whole wire width inside the stripes from the south edge to the north edge,
+59 or 60 in each stripe. In the final DEF of run ``final_r4`` all 1,309 are
+free: no signal wire, supply via or pin of the block comes within the M7
+spacing of any of them along the die's height (the M7 reservation check).
+That is 34.0% of the tracks. In the LEF of the same run each stripe lies
+inside an M7 column without obstruction, 4.0 to 4.4 um wide.
 
 Scan
 ----
@@ -347,11 +460,97 @@ stage. A bit shifted through a chain of n flops
 leaves it inverted when n is odd. The chain order is written by the
 stitching stage to ``scan_chains.txt`` under the build folder.
 
+View check
+----------
+
+``make views-check`` times the hand-off views as the chip reads them and
+holds them to the sign-off run of the same layout (``SIGNOFF_RUN``, by
+default ``build/signoff/deneb_dpd``). Each mode is timed in fresh OpenROAD
+sessions, one per corner, which read only that corner's kit Liberty with the
+SRAM views, the kit's LEF to link the netlist, ``deneb_dpd_logic.v``, the
+corner's SPEF and the hand-off SDC. Setup is read at SS and hold at FF. The
+check compares these figures with sign-off's, within 2.0 ps:
+
+- the worst slack of the mode and of each path group (each clock,
+  ``path delay`` and ``asynchronous``), against the first path of each group
+  in sign-off's timing reports
+- each endpoint that those reports list, timed again in the same group, and
+  the endpoint of sign-off's worst path of each kind (setup, output setup and
+  recovery at SS, hold, output hold and removal at FF)
+- the arrival at each reference pin, against sign-off's mean register
+  arrival of its clock
+
+For each port group (feedback lanes, actuator in and out, APB in and out,
+scan in and out, resets) the result lists the worst path from the views. A
+port group is compared only through the sign-off paths that start or end at
+its ports, and several groups have none. The check also reads the three
+Liberty models: every port of the netlist must have a pin with its arcs
+(setup and hold on data inputs, a clock-to-output arc on outputs, clock tree
+paths on the clocks, a setup arc on the resets), except ``scan_en`` and
+``scan_mode``, which are constant in the functional SDC of the models. The
+result is ``build/checks/views/views_check.result``. A missing view or
+figure, a line that the check cannot read and a session that did not finish
+are failures.
+
+On the views of run ``final_r5`` the check passes (``make views-check``
+with ``SIGNOFF_RUN`` set to that run's sign-off folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - figures
+     - outside 2.0 ps or missing
+     - largest difference (views minus sign-off)
+   * - func, SS setup
+     - 38
+     - 0
+     - +0.51 ps (output setup of ``scan_out[13]``)
+   * - func, FF hold
+     - 31
+     - 0
+     - -0.42 ps (fb_clk reference pin)
+   * - shift, SS setup
+     - 17
+     - 0
+     - +1.95 ps (scan_clk reference pin), every path within 0.05 ps
+   * - shift, FF hold
+     - 17
+     - 0
+     - +0.44 ps (removal at ``u_rst_core.clear_q[0]``)
+
+The three Liberty models pass the arc check with 245 ports each.
+
+Two changes to the views brought the check there from run ``final_r4``,
+where 56 of 103 figures were outside 2.0 ps:
+
+- The hand-off SPEF came from the router's own extraction, which gave
+  113.8 pF of wire capacitance on run ``final_r4`` where sign-off's
+  extraction of the same layout gave 103.1 pF, and the views were 7 to
+  17 ps pessimistic on setup at SS. The SPEF is now OpenROAD's extraction
+  of the final DEF with the kit's rules and the platform's via resistances.
+  On run ``final_r5`` it holds 103.3 pF of wire capacitance, as does
+  sign-off's SPEF of the layout, and the two files differ only in their
+  date line. The Liberty models read this SPEF.
+- In shift mode the hand-off SDC held ``scan_en`` at the port, so the
+  registers behind the three clock gates were untimed (hold into their scan
+  inputs, setup to ``scan_out[13]``), and the reference pin of scan_clk was
+  5.7 ps (SS) and 7.6 ps (FF) off sign-off's mean. The SDC now holds
+  ``scan_en`` at the scan flops (Views), and ``flow/handoff_sdc.tcl`` fails
+  if a clock gate's output sees no rising scan_clk edge. The committed
+  ``constraints/shift.sdc``, which sign-off reads, is unchanged.
+
+The check is seen to fail on a bad view as well: the hand-off views of run
+``final_r5`` with the ``create_clock`` of fb_clk taken out of ``func.sdc``
+(``tests/checks/run_bad_inputs.sh views_check``) fail with 14 of 103
+figures missing, each of them on fb_clk, the first ``func SS setup group
+fb_clk: no views figure``.
+
 Measured and estimated
 ----------------------
 
 - The insertion, port windows, pin loads and chain lengths above were read
-  from the views of run ``final_r4`` (``make views`` on the routed and
+  from the views of run ``final_r5`` (``make views`` on the routed and
   ECO-fixed database) by ``scripts/view_figures.py`` and from the stitching
   stage's chain file.
 - Every figure through an SRAM rests on the kit's typical-only view with a
@@ -363,3 +562,10 @@ Measured and estimated
   flow here.
 - Static IR drop, DRC and LVS of the block are judged by sign-off; the
   README gives their results and the run that made them.
+- The hand-off SDC, SPEF and netlist were timed against the sign-off run of
+  run ``final_r5`` by ``make views-check``, which passes (View check).
+  On run ``final_r4`` the functional SDC was also read in OpenSTA 3.1.0 at
+  SS, with the same worst slack of each path group as in OpenROAD. On run
+  ``final_r5`` the shift SDC was read in OpenSTA 3.1.0 at SS and FF, with
+  the same worst slack of each path group and the same scan_clk reference
+  pin arrival as in OpenROAD.

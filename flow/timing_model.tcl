@@ -31,11 +31,8 @@ foreach macro $macro_masters {
 read_db $final/$top.odb
 
 # PARASITICS
-# The kit's rules hold one process corner, so the SPEF of every corner
-# carries the same resistance and capacitance.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${top}_$corner.spef
+# The model reads the hand-off SPEF of its corner, so the chip sees the same
+# wires in the model and in a flat run.
 read_spef -corner $corner $views/${top}_$corner.spef
 
 # CONSTRAINTS

@@ -9,7 +9,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_logic.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-    $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/fb_pin_order.txt
+    $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/fb_pin_order.txt $(VIEWS)/fb_pin_table.rst
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -37,16 +37,67 @@ $(VIEWS)/func_model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-# Each corner runs in a session of its own with only its own Liberty read.
-$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).odb $(VIEWS)/func_model.sdc flow/timing_model.tcl
+# The kit's rules hold one process corner, so OpenROAD extracts the final DEF
+# once and the SPEF of each corner is a copy of that extraction.
+VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+$(VIEW_SPEF) &: $(FINAL)/$(TOP).def flow/handoff_spef.tcl
+	@mkdir -p $(VIEWS) $(LOGS)
+	BUILD=$(BUILD) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	    flow/handoff_spef.tcl > $(LOGS)/spef.log 2>&1 || { rm -f $(VIEW_SPEF); exit 1; }
+
+# Each corner runs in a session of its own with only its own Liberty read,
+# and the model carries the hand-off SPEF of that corner.
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/func_model.sdc flow/timing_model.tcl
 	@mkdir -p $(@D) $(LOGS)
-	CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { rm -f $(VIEWS)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_$*.spef; exit 1; }
+	CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 # CONSTRAINTS AND PIN ORDER
-# The committed SDC of each mode is the hand-off SDC as it stands.
-$(VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# The hand-off SDC of each mode is written from the final layout with every
+# tree propagated, so each port delay that counts from the mean clock arrival
+# names its register clock pin and the file reads without the sign-off
+# helper. OpenROAD writes it, because the router's own timer chose a
+# clock-gated register for scan_clk, at which OpenSTA sees no rising edge
+# under the shift case analysis, and every shift port path went untimed. The
+# shift file holds scan_en at the scan flops instead (flow/handoff_sdc.tcl).
+VIEW_LIBERTY = $(BUILD)/checks/lib
+$(VIEWS)/%.sdc: constraints/%.sdc $(FINAL)/$(TOP).def $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef \
+        $(VIEW_LIBERTY)/unpacked flow/handoff_sdc.tcl
+	@mkdir -p $(@D) $(LOGS)
+	BUILD=$(BUILD) MODE=$* LIB_DIR=$(VIEW_LIBERTY) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	    flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 $(VIEWS)/fb_pin_order.txt: $(BUILD)/fb_pin_order.txt $(VIEWS)/$(TOP).lef
 	cp $< $@
+
+# doc/integration.rst holds a copy of this table.
+$(VIEWS)/fb_pin_table.rst: $(FINAL)/$(TOP).def scripts/fb_pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/fb_pin_table.py --def $< --out $@ || { rm -f $@; exit 1; }
+
+.PHONY: fb-pin-table
+fb-pin-table: $(VIEWS)/fb_pin_table.rst
+
+# VIEW CHECK
+# The netlist, SPEF and hand-off SDC are timed in fresh OpenROAD sessions with
+# the kit's Liberty (and LEF to link), one session per mode and corner, and
+# held to the sign-off run of the same layout. The check does not build the
+# views, so a missing view fails inside it.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
+VIEW_CHECK ?= $(BUILD)/checks/views
+VIEW_TOLERANCE ?= 2.0
+VIEW_SESSIONS := func_ss func_ff shift_ss shift_ff
+
+.PHONY: views-check
+views-check: $(VIEW_LIBERTY)/unpacked
+	@mkdir -p $(VIEW_CHECK)
+	@rm -f $(VIEW_CHECK)/views_check.result $(VIEW_CHECK)/*.tsv $(VIEW_CHECK)/*.paths
+	-python3 scripts/views_check.py endpoints --views $(VIEWS) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECK)
+	-for session in $(VIEW_SESSIONS); do \
+	    VIEWS=$(VIEWS) MODE=$${session%_*} CORNER=$${session#*_} OUT=$(VIEW_CHECK) PATHS=$(VIEW_CHECK)/$$session.paths \
+	        LIB_DIR=$(VIEW_LIBERTY) $(PIN) timeout 1800 $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	        scripts/views_timing.tcl \
+	        > $(VIEW_CHECK)/$$session.log 2>&1; \
+	done
+	python3 scripts/views_check.py compare --views $(VIEWS) --signoff $(SIGNOFF_RUN) --out $(VIEW_CHECK) \
+	    --tolerance $(VIEW_TOLERANCE) > /dev/null || { head -1 $(VIEW_CHECK)/views_check.result; exit 1; }
+	@head -1 $(VIEW_CHECK)/views_check.result
