@@ -391,11 +391,38 @@ directions. The pattern is centred on the core, each pad inside it.
      - 15
 
 The table is the grid stage's bump pattern (``flow/pdn.tcl``). The LEF of
-run ``final_r4`` holds the M9 straps of this pattern as the supply pins.
+run ``final_r4`` held the M9 straps of this pattern as the supply pins; the
+grid's M9 is unchanged in ``final_r5``, and its LEF was not read for this.
 
 The block's static IR drop limit of 3% per rail is measured from these bumps,
-with each SRAM at 3 mW. The drop of the chip's bumps and package comes on top
-of it, so the chip's own budget must leave the block's 3% free.
+with each SRAM at 3 mW on top of its Liberty power. The drop of the chip's
+bumps and package comes on top of it, so the chip's own budget must leave
+the block's 3% free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate (run ``final_r5``, TT, 0.70 V)
+     - activity
+     - power
+     - VDD
+     - VSS
+   * - sign-off ir check
+     - gate-level simulation of the whole workload run
+     - 94.5 mW
+     - 1.49% (10.4 mV at ``u_r_ram_2``)
+     - 1.03% (7.2 mV at ``u_fb_ram_1``)
+   * - own estimate (``ir_estimate``)
+     - register densities of the RTL workload over 2 us of the first fold,
+       spread through the logic
+     - 180.8 mW
+     - 2.63%
+     - 2.24%
+
+The second figure is the busiest phase and counts the multipliers'
+combinational power high. The chip should plan for the block's peak near
+180 mW per copy while the QR array folds, and about 95 mW on average over
+the workload.
 
 Routes across the block
 -----------------------
@@ -410,17 +437,18 @@ the chip routes nothing else over the block. M8 and M9 carry the block's
 supply only.
 
 In the layout the stripes are routing blockages over the die's full height
-(y = 0 to 164.97 um), and on run ``final_r4`` no signal wire of the block
+(y = 0 to 164.97 um), and on run ``final_r5`` no signal wire of the block
 lies in them, the 1.08 um margins beside the north and south pins included
 (the M7 reservation check, and a count of the final DEF's M7 wires).
 
 Of the block's 3,845 vertical M7 tracks (64 nm pitch), 1,309 lie with their
 whole wire width inside the stripes from the south edge to the north edge,
-59 or 60 in each stripe. In the final DEF of run ``final_r4`` all 1,309 are
+59 or 60 in each stripe. In the final DEF of run ``final_r5`` all 1,309 are
 free: no signal wire, supply via or pin of the block comes within the M7
 spacing of any of them along the die's height (the M7 reservation check).
-That is 34.0% of the tracks. In the LEF of the same run each stripe lies
-inside an M7 column without obstruction, 4.0 to 4.4 um wide.
+That is 34.0% of the tracks. In the LEF of run ``final_r4`` each stripe lay
+inside an M7 column without obstruction, 4.0 to 4.4 um wide; the LEF of
+``final_r5`` was not measured for this.
 
 Scan
 ----
@@ -569,3 +597,30 @@ Measured and estimated
   ``final_r5`` the shift SDC was read in OpenSTA 3.1.0 at SS and FF, with
   the same worst slack of each path group and the same scan_clk reference
   pin arrival as in OpenROAD.
+
+Open items
+----------
+
+The block is signed off on run ``final_r5`` with no open sign-off row. These
+points stay open for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - the LEF and the timing models were not read by a chip-level flow
+     - checked only by the view check above (103 of 103 figures within
+       2.0 ps of sign-off)
+   * - SRAM paths rest on typical-only views with a 10% derate
+     - worst SRAM setup +427.3 ps at SS, hold +13.2 ps at FF
+       (``runs/final_r5.rst``)
+   * - the hand-off shift SDC holds the case at the scan flops' SE pins, so
+       a new load on ``scan_en`` would go untimed in shift
+     - 18,906 scan flops and three clock gates on ``scan_en`` today
+   * - the scan_clk reference pin of the hand-off shift SDC sits off
+       sign-off's mean arrival
+     - 1.95 ps at SS
+   * - peak power while the QR array folds is an estimate from register
+       densities, with no glitch power in the gate-level figure
+     - 180.8 mW (own estimate) against 94.5 mW (sign-off, workload average)

@@ -16,6 +16,20 @@ class Unreadable(Exception):
     pass
 
 
+def route_point(words, index, last, on_layer, half, shapes, what):
+    """Read one route point at words[index]; add the segment from the last point."""
+    end = words.index(")", index)
+    values = words[index + 1:end]
+    if len(values) not in (2, 3):
+        raise Unreadable("%s %s" % (what, " ".join(values)))
+    x = last[0] if values[0] == "*" else int(values[0])
+    y = last[1] if values[1] == "*" else int(values[1])
+    if last is not None and on_layer:
+        shapes.append((min(last[0], x) - half, min(last[1], y) - half,
+                       max(last[0], x) + half, max(last[1], y) + half))
+    return (x, y), end + 1
+
+
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
 
@@ -171,17 +185,7 @@ def routed_shapes(words, width, vias):
             index += 1
             continue
         if word == "(":
-            end = words.index(")", index)
-            values = words[index + 1:end]
-            if len(values) not in (2, 3):
-                raise Unreadable("point %s" % " ".join(values))
-            x = last[0] if values[0] == "*" else int(values[0])
-            y = last[1] if values[1] == "*" else int(values[1])
-            if last is not None and layer == LAYER:
-                shapes.append((min(last[0], x) - half, min(last[1], y) - half,
-                               max(last[0], x) + half, max(last[1], y) + half))
-            last = (x, y)
-            index = end + 1
+            last, index = route_point(words, index, last, layer == LAYER, half, shapes, "point")
             continue
         if word in ("TAPER", "VIRTUAL"):
             if word == "VIRTUAL":
@@ -253,17 +257,7 @@ def special_shapes(words, vias):
             index += 1
             continue
         if word == "(":
-            end = words.index(")", index)
-            values = words[index + 1:end]
-            if len(values) not in (2, 3):
-                raise Unreadable("supply point %s" % " ".join(values))
-            x = last[0] if values[0] == "*" else int(values[0])
-            y = last[1] if values[1] == "*" else int(values[1])
-            if last is not None and layer == LAYER:
-                shapes.append((min(last[0], x) - half, min(last[1], y) - half,
-                               max(last[0], x) + half, max(last[1], y) + half))
-            last = (x, y)
-            index = end + 1
+            last, index = route_point(words, index, last, layer == LAYER, half, shapes, "supply point")
             continue
         if word not in vias:
             raise Unreadable("word %s in a supply route" % word)
