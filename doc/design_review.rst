@@ -97,11 +97,12 @@ First review
        every bump, denser M5 and M6 over the QR cluster, drop checked from the
        first placement. The grid was reworked twice after the drop map: M8
        straps 2 um wide every 7.14 um a net, and four more M5 pairs over each
-       R RAM.
-     - signoff ir on each layout (open: it gets no activity, README Status);
-       the own estimate ``ir_estimate`` in ``make checks`` stands in, now at
-       the workload's activity, where VDD misses by 0.04 points
-       (``runs/grid_r1.rst``, ``runs/grid_r2.rst``, ``runs/final_r4.rst``)
+       R RAM, widened to 408 nm after the drop map of ``final_r4``.
+     - signoff ir on each layout: on ``final_r5`` it passes, VDD 1.49% and
+       VSS 1.03% at 94.5 mW; the own estimate ``ir_estimate`` in ``make
+       checks`` at the busiest 2 us of the workload gives 2.63% and 2.24%
+       (``runs/grid_r1.rst``, ``runs/grid_r2.rst``, ``runs/grid_r3.rst``,
+       ``runs/final_r5.rst``)
    * - R10
      - 1,024 residual words alone fill the 4 KB APB map.
      - medium
