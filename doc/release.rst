@@ -65,7 +65,11 @@ What was run on it
    * - ``signoff run signoff/deneb_dpd.toml --release``
      - RELEASE_RESULT
    * - ``make ci`` in a fresh clone
-     - CI_RESULT
+     - 4 passed, 0 failed (function checks, floorplan check, early sign-off,
+       equivalence EQUIVALENT), 27 minutes on six cores with other runs on
+       the machine, from commit 81ddef9. No CI stage was shortened in this
+       release. The later commits change views, own checks and documents,
+       which CI does not run
 
 What is open
 ------------
