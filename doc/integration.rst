@@ -418,9 +418,15 @@ the block's 3% free.
      - 180.8 mW
      - 2.63%
      - 2.24%
+   * - own estimate (``ir_estimate_gate``)
+     - zero-delay gate-level simulation of the same 2 us on the final
+       netlist
+     - 104.8 mW
+     - 2.13%
+     - 1.36%
 
-The second figure is the busiest phase and counts the multipliers'
-combinational power high. The chip should plan for the block's peak near
+The second and third figures are the busiest phase. The second counts the
+multipliers' combinational power high, the third leaves out their glitches. The chip should plan for the block's peak near
 180 mW per copy while the QR array folds, and about 95 mW on average over
 the workload.
 

@@ -41,6 +41,9 @@ whole call with other runs on the machine. The final DEF has sha256
    * - own IR estimate, register densities of the RTL workload window
      - VDD 3.04%, VSS 2.30% at 180.7 mW, a miss
      - VDD 2.63%, VSS 2.24% at 180.8 mW
+   * - own IR estimate, gate-level dump of the same window
+     - VDD 2.51%, VSS 1.36% at 104.8 mW
+     - VDD 2.13%, VSS 1.36% at 104.8 mW
    * - sign-off ir (gate-level activity of the whole workload run)
      - no figure
      - VDD 1.49% (10.4 mV at ``u_r_ram_2``), VSS 1.03% (7.2 mV at
@@ -129,10 +132,12 @@ The IR estimate takes the RTL workload's register densities over 2 us of
 the first fold, the busiest phase, and spreads them through the logic.
 Sign-off's figure takes the gate-level activity of the whole workload run,
 so its 94.5 mW is an average over phases that include the idle search and
-solve. On ``final_r4`` the estimate from a
-gate-level dump of the same window on the final netlist
-(``ir_estimate_gate``) gave 104.8 mW, VDD 2.51% and VSS 1.36%, almost all
-of the difference in the multipliers' combinational power, where the
+solve. The estimate from a gate-level dump of the
+same window on this layout's final netlist (``make ir_estimate_gate``,
+working tree of commit 7b429f3, 66 minutes) gives 104.8 mW, VDD 2.13% and
+VSS 1.36%, with 113,635 of 114,403 nets and every register output
+annotated (on ``final_r4``: 104.8 mW, 2.51% and 1.36%). Almost all of the
+difference lies in the multipliers' combinational power, where the
 zero-delay dump has no glitches and the register densities spread through
 the logic count too much. Neither figure bounds the drop from above.
 
