@@ -16,6 +16,23 @@ class Unreadable(Exception):
     pass
 
 
+def route_via(words, index, last, vias, shapes, what):
+    """Add the shapes of the via named at words[index], placed at the last point."""
+    word = words[index]
+    if word not in vias:
+        raise Unreadable("word %s in a %sroute" % (word, what))
+    if last is None:
+        raise Unreadable("%svia %s without a point" % (what, word))
+    orient = "N"
+    if index + 1 < len(words) and words[index + 1] in ORIENTS:
+        orient = words[index + 1]
+        index += 1
+    for rect in vias[word]:
+        x1, y1, x2, y2 = turn(rect, orient)
+        shapes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+    return index + 1
+
+
 def route_point(words, index, last, on_layer, half, shapes, what):
     """Read one route point at words[index]; add the segment from the last point."""
     end = words.index(")", index)
@@ -205,18 +222,7 @@ def routed_shapes(words, width, vias):
                 shapes.append((last[0] + values[0], last[1] + values[1], last[0] + values[2], last[1] + values[3]))
             index += 7
             continue
-        if word not in vias:
-            raise Unreadable("word %s in a route" % word)
-        if last is None:
-            raise Unreadable("via %s without a point" % word)
-        orient = "N"
-        if index + 1 < len(words) and words[index + 1] in ORIENTS:
-            orient = words[index + 1]
-            index += 1
-        for rect in vias[word]:
-            x1, y1, x2, y2 = turn(rect, orient)
-            shapes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
-        index += 1
+        index = route_via(words, index, last, vias, shapes, "")
     return shapes
 
 
@@ -259,18 +265,7 @@ def special_shapes(words, vias):
         if word == "(":
             last, index = route_point(words, index, last, layer == LAYER, half, shapes, "supply point")
             continue
-        if word not in vias:
-            raise Unreadable("word %s in a supply route" % word)
-        if last is None:
-            raise Unreadable("supply via %s without a point" % word)
-        orient = "N"
-        if index + 1 < len(words) and words[index + 1] in ORIENTS:
-            orient = words[index + 1]
-            index += 1
-        for rect in vias[word]:
-            x1, y1, x2, y2 = turn(rect, orient)
-            shapes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
-        index += 1
+        index = route_via(words, index, last, vias, shapes, "supply ")
     return shapes
 
 
