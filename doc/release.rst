@@ -63,7 +63,14 @@ What was run on it
        timing models has timing arcs on every port but ``scan_en`` and
        ``scan_mode``
    * - ``signoff run signoff/deneb_dpd.toml --release``
-     - RELEASE_RESULT
+     - started at 06:43 UTC on the layout of ``final_r5`` from commit
+       b95c3a9 (pending list empty), ``-j 8``, 5,897 s. It ended SIGNOFF
+       FAIL: 29 checks passed and ``record`` failed, listing that
+       ``power_mw`` is not in ``runs/signoff.csv``. That commit still held
+       the record of ``final_r4``, which had no power figure. The record of
+       ``final_r5``, with ``power_mw`` 94.5, was committed after it
+       (81ddef9), and the release run was not repeated on the release
+       commit
    * - ``make ci`` in a fresh clone
      - 4 passed, 0 failed (function checks, floorplan check, early sign-off,
        equivalence EQUIVALENT), 27 minutes on six cores with other runs on
