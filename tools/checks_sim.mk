@@ -1,19 +1,23 @@
 # SIMULATOR COMMANDS OF THE OWN CHECKS
 SIM ?= $(SIM_TOOL)
 XPROP_SEEDS ?= 1 2 3
+# The sources of the release; the ECO's checks give the patched copy's.
+RTL_LIST ?= rtl/files.f
+SRC_DIR ?= .
+RTL_MODELS = $(wildcard $(SRC_DIR)/rtl/models/*.sv)
+MEMORY_MODELS = $(addprefix $(SRC_DIR)/rtl/models/,fakeram_256x128.sv fakeram_256x64.sv fakeregfile_128x64.sv)
+BENCH_FILES = $(addprefix $(SRC_DIR)/tb/,dpd_tb_apb.sv dpd_tb_solver.sv dpd_tb_streams.sv dpd_tb_actuator.sv deneb_dpd_tb.sv)
 
 # The netlist runs from X on the kit's cell models, without their timing.
 SCAN_SHIFT_SIM = $(SIM) sim -f $(CHECKS)/scan/files.f --top scan_shift_tb --seed 1 -nospecify
 
-RESET_XPROP_SIM = $(SIM) sim -f rtl/files.f $(wildcard rtl/models/*.sv) tests/xprop/reset_xprop_tb.sv \
+RESET_XPROP_SIM = $(SIM) sim -f $(RTL_LIST) $(RTL_MODELS) tests/xprop/reset_xprop_tb.sv \
     --top reset_xprop_tb --seed $(1)
 
 # The bench on a netlist, four-state, on the kit's cell models without their
 # timing. $(1) is the run, $(2) the netlist, $(3) further plusargs.
 GATE_SIM_TESTS ?= workload delay_min delay_max silent swap_capture
-GATE_SIM = $(SIM) sim -f $(CHECKS)/gate_sim/cells.f rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv \
-    rtl/models/fakeregfile_128x64.sv $(2) tb/dpd_tb_apb.sv tb/dpd_tb_solver.sv tb/dpd_tb_streams.sv \
-    tb/dpd_tb_actuator.sv tb/deneb_dpd_tb.sv --top deneb_dpd_tb --seed 1 -nospecify +test=$(1) +period_ns=1.1111 $(3)
+GATE_SIM = $(SIM) sim -f $(CHECKS)/gate_sim/cells.f $(MEMORY_MODELS) $(2) $(BENCH_FILES) --top deneb_dpd_tb --seed 1 -nospecify +test=$(1) +period_ns=1.1111 $(3)
 
 # A run passes only when the bench printed its PASS line and the simulator
 # exited 0, since an assertion in the design fails the run as well.
@@ -24,14 +28,12 @@ sim_result = if grep -q '^exit 0$$' $(1) && grep -q '^PASS' $(1); then \
 
 # The workload run on the RTL through the dump wrapper, with unpacked arrays
 # in the dump. $(1) is the dump file, $(2) the window's plusargs.
-WORKLOAD_SIM = $(SIM) sim -f rtl/files.f $(wildcard rtl/models/*.sv) tb/dpd_tb_apb.sv tb/dpd_tb_solver.sv \
-    tb/dpd_tb_streams.sv tb/dpd_tb_actuator.sv tb/deneb_dpd_tb.sv tests/power/workload_dump.sv \
+WORKLOAD_SIM = $(SIM) sim -f $(RTL_LIST) $(RTL_MODELS) $(BENCH_FILES) tests/power/workload_dump.sv \
     --top workload_dump --seed 1 +vcd_arrays +test=workload +dump_file=$(1) $(2) +period_ns=1.1111
 
 # The workload run on a netlist through the gate-level dump wrapper, which
 # ends with the window. $(1) is the netlist, $(2) the dump file, $(3) the
 # window's plusargs.
-WORKLOAD_GATE_SIM = $(SIM) sim -f $(CHECKS)/gate_activity/cells.f rtl/models/fakeram_256x128.sv \
-    rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv $(1) tb/dpd_tb_apb.sv tb/dpd_tb_solver.sv \
-    tb/dpd_tb_streams.sv tb/dpd_tb_actuator.sv tb/deneb_dpd_tb.sv tests/power/workload_gate_dump.sv \
+WORKLOAD_GATE_SIM = $(SIM) sim -f $(CHECKS)/gate_activity/cells.f $(MEMORY_MODELS) $(1) $(BENCH_FILES) \
+    tests/power/workload_gate_dump.sv \
     --top workload_gate_dump --seed 1 -nospecify +test=workload +period_ns=1.1111 +scan_out_free +dump_file=$(2) $(3)
