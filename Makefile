@@ -91,12 +91,36 @@ function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/function
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks.
-# The run writes its figures to runs/signoff.csv.
-signoff: gds views
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) || true
-	$(MAKE) --no-print-directory checks
-	python3 scripts/signoff_verdict.py $(BUILD)/signoff/$(TOP)/report.json
+# Release 1.0 is rebuilt, then the release 1.1 ECO on its final database,
+# with the hand-off views of both layouts. The two sign-off configurations
+# run one after the other, since a run holds some 15 GB, and each writes its
+# figures to runs/signoff.csv. The own checks of both layouts run beside
+# them on CPUs of their own, and the view and chip checks of both sets of
+# views follow. Every step runs to its end, and the verdict fails where any
+# of them failed, for either layout.
+SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco
+SIGNOFF_STEPS = $(BUILD)/signoff/steps.txt
+signoff_step = $(2) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; echo "$(1) $$status" >> $(SIGNOFF_STEPS); \
+    tail -n 3 $(BUILD)/signoff/$(1).log
+
+signoff: gds views eco-gds eco-views
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(SIGNOFF_STEPS)
+	@$(MAKE) --no-print-directory check-results > $(BUILD)/signoff/check_results.log 2>&1 & \
+	$(MAKE) --no-print-directory eco-check-results > $(BUILD)/signoff/eco_check_results.log 2>&1 & \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$config; \
+	    echo "$$config $$?" >> $(SIGNOFF_STEPS); \
+	done; \
+	wait
+	@$(call signoff_step,checks,$(PYTHON) scripts/pending_rows.py --results $(CHECKS) --pending $(PENDING) --prefix $(TOP)_ --strict)
+	@$(call signoff_step,eco_checks,$(PYTHON) scripts/pending_rows.py --results $(ECO_CHECKS) --pending $(PENDING) --prefix $(TOP)_eco_ --strict)
+	@$(call signoff_step,views_check,$(MAKE) --no-print-directory views-check)
+	@$(call signoff_step,chip_check,$(MAKE) --no-print-directory chip-check)
+	@$(call signoff_step,eco_views_check,$(MAKE) --no-print-directory eco-views-check)
+	@$(call signoff_step,eco_chip_check,$(MAKE) --no-print-directory eco-chip-check)
+	$(PYTHON) scripts/signoff_verdict.py --steps $(SIGNOFF_STEPS) \
+	    $(foreach config,$(SIGNOFF_CONFIGS),--report $(config)=$(BUILD)/signoff/$(config)/report.json)
 
 check-floorplan: stitch
 	python3 scripts/check_floorplan.py --build $(BUILD) --def $(BUILD)/scan_stitch/$(TOP).def

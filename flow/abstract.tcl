@@ -1,7 +1,8 @@
 set top deneb_dpd
 set build $::env(BUILD)
-set final $build/final
-set views $build/views
+# The layout and view folders come from make: the release's or the ECO's.
+set final $::env(FINAL_DIR)
+set views $::env(VIEWS_DIR)
 set_thread_count $::env(THREADS)
 
 read_db $final/$top.odb

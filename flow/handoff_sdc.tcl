@@ -3,7 +3,9 @@ set top deneb_dpd
 set build $::env(BUILD)
 set mode $::env(MODE)
 set lib_dir $::env(LIB_DIR)
-set views $build/views
+# The layout and view folders come from make: the release's or the ECO's.
+set final $::env(FINAL_DIR)
+set views $::env(VIEWS_DIR)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # LIBRARIES
@@ -32,7 +34,7 @@ foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5
 foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
 }
-read_def $build/final/$top.def
+read_def $final/$top.def
 foreach corner $corners {
     read_spef -corner $corner $views/${top}_$corner.spef
 }

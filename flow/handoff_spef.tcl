@@ -2,7 +2,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lef_dir $platform/lef
 set top deneb_dpd
 set build $::env(BUILD)
-set views $build/views
+# The layout and view folders come from make: the release's or the ECO's.
+set final $::env(FINAL_DIR)
+set views $::env(VIEWS_DIR)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set_thread_count $::env(THREADS)
 
@@ -14,7 +16,7 @@ read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro $macro_masters {
     read_lef $lef_dir/$macro.lef
 }
-read_def $build/final/$top.def
+read_def $final/$top.def
 
 # VIA RESISTANCE
 # The tech LEF gives the cut layers no resistance, so the platform's values

@@ -3,8 +3,9 @@ set lib_dir $platform/lib/NLDM
 set top deneb_dpd
 set build $::env(BUILD)
 set corner $::env(CORNER)
-set final $build/final
-set views $build/views
+# The layout and view folders come from make: the release's or the ECO's.
+set final $::env(FINAL_DIR)
+set views $::env(VIEWS_DIR)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set_thread_count $::env(THREADS)
 

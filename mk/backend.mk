@@ -16,13 +16,14 @@ $(BUILD)/droute/$(TOP).odb: $(BUILD)/droute/inputs.sha
 	$(PNR) flow/droute.tcl > $(LOGS)/droute.log 2>&1
 droute: $(BUILD)/droute/$(TOP).odb
 
-# The ECO stages fix what the routed database still misses, first in
+# The timing ECO stages fix what the routed database still misses, first in
 # functional mode and then the hold of shift mode; each passes the database
-# through when nothing is left.
+# through when nothing is left. `make eco` is the release 1.1 ECO
+# (mk/eco.mk); the first of these stages is `make repair-eco`.
 $(eval $(call stamp,eco,,$(BUILD)/droute/$(TOP).odb flow/eco.tcl $(FLOW_COMMON)))
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	$(PNR) flow/eco.tcl > $(LOGS)/eco.log 2>&1
-eco: $(BUILD)/eco/$(TOP).odb
+repair-eco: $(BUILD)/eco/$(TOP).odb
 
 $(eval $(call stamp,final,,$(BUILD)/eco/$(TOP).odb flow/eco_shift.tcl constraints/shift.sdc $(FLOW_COMMON)))
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
@@ -33,4 +34,4 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb scripts/make_gds.py
 	$(PYTHON) scripts/make_gds.py $(BUILD)/final/$(TOP).def $@ > $(LOGS)/gds.log 2>&1
 gds: $(BUILD)/final/$(TOP).gds
 
-.PHONY: cts groute droute eco final gds
+.PHONY: cts groute droute repair-eco final gds

@@ -7,11 +7,11 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 CHECKS_CPUS ?= 8-11
 CHECKS_PIN = taskset -c $(CHECKS_CPUS)
-CHECKS = $(BUILD)/checks
-FINAL_DEF = $(BUILD)/final/$(TOP).def
-FINAL_NETLIST = $(BUILD)/final/$(TOP).v
+CHECKS ?= $(BUILD)/checks
+FINAL_DEF ?= $(BUILD)/final/$(TOP).def
+FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
 FLOORPLAN_DEF = $(BUILD)/floorplan/$(TOP).def
-SCAN_CHAINS = $(BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 # A SPEF written by sign-off for this layout can stand in for extraction.
 SPEF ?=
 # Placement estimates serve only to try the scripts on a layout without wires.
@@ -24,9 +24,14 @@ CHECK_RESULTS = $(addprefix $(CHECKS)/,$(addsuffix .result,lane_table clock_repo
 include tools/checks_sim.mk
 include mk/ir.mk
 
-.PHONY: checks checks-clean $(CHECK_RESULTS)
+# The results alone, for the ECO layout or for two layouts side by side:
+# the pending list is written once the results of both are in.
+CHECK_PREFIX ?= $(TOP)_
+.PHONY: checks check-results checks-clean $(CHECK_RESULTS)
+check-results: $(CHECK_RESULTS)
+
 checks: $(CHECK_RESULTS)
-	$(PYTHON) scripts/pending_rows.py --results $(CHECKS) --pending $(PENDING) --strict
+	$(PYTHON) scripts/pending_rows.py --results $(CHECKS) --pending $(PENDING) --prefix $(CHECK_PREFIX) --strict
 
 checks-clean:
 	rm -f $(CHECKS)/*.result $(CHECKS)/*.log
@@ -95,7 +100,7 @@ $(CHECKS)/scan_shift.result:
 # cell models are those that the scan bench writes. In the final netlist
 # scan_out comes from the last flop of each chain, so those runs leave it out
 # of the check for unknown outputs.
-SYNTH_NETLIST = $(BUILD)/synth/$(TOP).v
+SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
 $(CHECKS)/gate_sim.result: $(CHECKS)/scan_shift.result
 	@mkdir -p $(CHECKS)/gate_sim
 	@rm -f $@ $(CHECKS)/gate_sim/*.log $(CHECKS)/gate_sim/*.line

@@ -58,11 +58,12 @@ $(ECO_DIR)/final/$(TOP).odb: $(ECO_DIR)/patch.tcl $(BUILD)/final/$(TOP).odb $(BU
 $(ECO_DIR)/final/$(TOP).gds: $(ECO_DIR)/final/$(TOP).odb scripts/make_gds.py
 	$(PIN) $(LAYOUT_PYTHON) scripts/make_gds.py --top $(TOP) $(ECO_DIR)/final/$(TOP).def $@ > $(LOGS)/eco_gds.log 2>&1 || { rm -f $@; exit 1; }
 
-.PHONY: eco-patch eco-layout eco-gds eco-fault
+.PHONY: eco eco-patch eco-layout eco-gds eco-fault
 eco-patch: $(ECO_DIR)/patch.tcl
 eco-layout: $(ECO_DIR)/final/$(TOP).odb
 eco-gds: $(ECO_DIR)/final/$(TOP).gds
-eco-fault: eco-gds
+eco: eco-gds
+eco-fault: eco
 
 # TIMING BY MODE
 # Each mode's own constraints on the ECO layout, with the stage's extraction.
@@ -73,3 +74,37 @@ eco-timing: $(ECO_DIR)/final/$(TOP).odb
 	    grep "^$$mode setup" $(ECO_DIR)/final/timing_$$mode.txt || exit 1; \
 	done
 .PHONY: eco-timing
+
+# VIEWS AND CHECKS OF THE ECO LAYOUT
+# The rules of the release's views and own checks, run again by make with
+# the ECO's layout, netlists, scan chains and patched sources, each result
+# in a folder of its own under $(ECO_DIR). The gate-level bench adds the
+# patch's fault run. The pending rows of the ECO layout carry their own key.
+ECO_VIEWS = $(ECO_DIR)/views
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_SIGNOFF_RUN = $(BUILD)/signoff/$(TOP)_eco
+# The ECO's own checks take other CPUs than the release's, so that both can
+# run at once.
+ECO_CHECKS_CPUS ?= 12-14
+ECO_VARS = FINAL=$(ECO_DIR)/final VIEWS=$(ECO_VIEWS) LOGS=$(ECO_DIR)/logs \
+    CHECKS=$(ECO_CHECKS) FINAL_DEF=$(ECO_DIR)/final/$(TOP).def FINAL_NETLIST=$(ECO_DIR)/final/$(TOP).v \
+    SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt \
+    RTL_LIST=$(ECO_SRC)/files.f SRC_DIR=$(ECO_SRC) CHECK_PREFIX=$(TOP)_eco_ CHECKS_CPUS=$(ECO_CHECKS_CPUS) \
+    GATE_SIM_TESTS="$(GATE_SIM_TESTS) fault" \
+    SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) VIEW_CHECK=$(ECO_CHECKS)/views CHIP_CHECK=$(ECO_CHECKS)/chip
+
+.PHONY: eco-views eco-check-results eco-checks eco-views-check eco-chip-check
+eco-views: eco-gds $(VIEW_LIBERTY)/unpacked
+	$(MAKE) --no-print-directory views $(ECO_VARS)
+
+eco-check-results: eco-gds $(ECO_SRC)/files.f
+	$(MAKE) --no-print-directory check-results $(ECO_VARS)
+
+eco-checks: eco-gds $(ECO_SRC)/files.f
+	$(MAKE) --no-print-directory checks $(ECO_VARS)
+
+eco-views-check: $(VIEW_LIBERTY)/unpacked
+	$(MAKE) --no-print-directory views-check $(ECO_VARS)
+
+eco-chip-check: $(VIEW_LIBERTY)/unpacked
+	$(MAKE) --no-print-directory chip-check $(ECO_VARS)

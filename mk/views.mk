@@ -2,8 +2,11 @@
 # Every view is built from the routed and fixed database in $(BUILD)/final.
 # A recipe that fails removes its half-written output, so a rerun starts
 # again instead of handing over a stale file.
-FINAL := $(BUILD)/final
-VIEWS := $(BUILD)/views
+# The release's layout by default. The ECO's views are built by the same
+# rules with FINAL and VIEWS given on make's command line (mk/eco.mk).
+FINAL ?= $(BUILD)/final
+VIEWS ?= $(BUILD)/views
+VIEW_ENV = FINAL_DIR=$(FINAL) VIEWS_DIR=$(VIEWS)
 VIEW_CORNERS := ss ff tt
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -24,7 +27,7 @@ $(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).def scripts/make_gds.py
 # and holds the feedback pin order file to the final pins.
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v &: $(FINAL)/$(TOP).odb $(BUILD)/fb_pin_order.txt flow/abstract.tcl
 	@mkdir -p $(@D) $(LOGS)
-	$(PNR) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { rm -f $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v; exit 1; }
+	$(VIEW_ENV) $(PNR) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { rm -f $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_logic.v; exit 1; }
 
 $(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).v
 	@mkdir -p $(@D)
@@ -42,14 +45,14 @@ $(VIEWS)/func_model.sdc: constraints/func.sdc
 VIEW_SPEF := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 $(VIEW_SPEF) &: $(FINAL)/$(TOP).def flow/handoff_spef.tcl
 	@mkdir -p $(VIEWS) $(LOGS)
-	BUILD=$(BUILD) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	$(VIEW_ENV) BUILD=$(BUILD) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
 	    flow/handoff_spef.tcl > $(LOGS)/spef.log 2>&1 || { rm -f $(VIEW_SPEF); exit 1; }
 
 # Each corner runs in a session of its own with only its own Liberty read,
 # and the model carries the hand-off SPEF of that corner.
 $(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/func_model.sdc flow/timing_model.tcl
 	@mkdir -p $(@D) $(LOGS)
-	CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { rm -f $@; exit 1; }
+	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 # CONSTRAINTS AND PIN ORDER
 # The hand-off SDC of each mode is written from the final layout with every
@@ -66,7 +69,7 @@ VIEW_LIBERTY = $(BUILD)/checks/lib
 $(VIEWS)/%.sdc: constraints/%.sdc $(FINAL)/$(TOP).def $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef \
         $(VIEW_LIBERTY)/unpacked flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(LOGS)
-	BUILD=$(BUILD) MODE=$* LIB_DIR=$(VIEW_LIBERTY) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	$(VIEW_ENV) BUILD=$(BUILD) MODE=$* LIB_DIR=$(VIEW_LIBERTY) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
 	    flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 $(VIEWS)/fb_pin_order.txt: $(BUILD)/fb_pin_order.txt $(VIEWS)/$(TOP).lef

@@ -4,7 +4,6 @@ import argparse
 import os
 import sys
 
-PREFIX = "deneb_dpd_"
 CHECKS = ["lane_table", "fb_clk_tree", "clk_core_tree", "vt_share", "outline", "m7_reserve",
           "scan_shift", "reset_xprop", "gate_sim", "ir_estimate"]
 
@@ -13,9 +12,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True, help="folder of the checks' .result files")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--prefix", default="deneb_dpd_",
+                        help="row key before the check's name: one for each layout")
     parser.add_argument("--strict", action="store_true", help="exit 1 when any check failed")
     args = parser.parse_args()
 
+    prefix = args.prefix
     rows = []
     for check in CHECKS:
         path = os.path.join(args.results, check + ".result")
@@ -23,7 +25,7 @@ def main():
         verdict, _, figure = line.partition(" ")
         print("%-14s %s" % (check, line or "FAIL not run"))
         if verdict != "PASS":
-            rows.append("%s%s  %s" % (PREFIX, check, figure if verdict == "FAIL" and figure else "not run"))
+            rows.append("%s%s  %s" % (prefix, check, figure if verdict == "FAIL" and figure else "not run"))
 
     # Rows of the sign-off command's own checks carry a colon in the key and
     # are kept as they are.
@@ -31,7 +33,7 @@ def main():
     if os.path.exists(args.pending):
         for line in open(args.pending):
             key = line.split()[0] if line.split() else ""
-            if key.startswith(PREFIX) and ":" not in key and key[len(PREFIX):] in CHECKS:
+            if key.startswith(prefix) and ":" not in key and key[len(prefix):] in CHECKS:
                 continue
             kept.append(line.rstrip("\n"))
     while kept and not kept[-1].strip():

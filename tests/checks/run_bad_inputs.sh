@@ -8,7 +8,7 @@ CPUS=${SELFTEST_CPUS:-13-14}
 PIN="taskset -c $CPUS"
 OPENROAD=${OPENROAD:-openroad}
 FINAL_DEF=$BUILD/final/deneb_dpd.def
-ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate ir_estimate_gate check_floorplan pending_rows views_check icg_case timing_record"
+ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate ir_estimate_gate check_floorplan pending_rows signoff_verdict views_check icg_case timing_record"
 CHECKS=${*:-$ALL}
 missed=0
 
@@ -255,6 +255,22 @@ for check in $CHECKS; do
         status=$?
         verdict pending_rows "$status" "FAIL $(grep -m1 '^deneb_dpd_vt_share' "$dir/pending")" "$dir/pending" \
             "deneb_dpd_vt_share" "^deneb_dpd_"
+        ;;
+    signoff_verdict)
+        # Both sign-off reports pass, and the own checks of the ECO layout
+        # ended with status 2.
+        dir=$(fresh signoff_verdict)
+        for name in deneb_dpd deneb_dpd_eco; do
+            mkdir -p "$dir/$name"
+            echo '{"verdict": "PASS"}' > "$dir/$name/report.json"
+        done
+        printf '%s 0\n' deneb_dpd deneb_dpd_eco checks views_check chip_check eco_views_check eco_chip_check > "$dir/steps.txt"
+        echo "eco_checks 2" >> "$dir/steps.txt"
+        python3 scripts/signoff_verdict.py --steps "$dir/steps.txt" --report "deneb_dpd=$dir/deneb_dpd/report.json" \
+            --report "deneb_dpd_eco=$dir/deneb_dpd_eco/report.json" > "$dir/check.log" 2>&1
+        status=$?
+        verdict signoff_verdict "$status" "$(tail -1 "$dir/check.log" | sed 's/^make signoff: //')" "$dir/check.log" \
+            "FAILED (status 2)" "FAILED\|did not run\|unreadable"
         ;;
     views_check)
         # The hand-off views with the create_clock of fb_clk taken out of
