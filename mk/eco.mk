@@ -2,7 +2,9 @@
 # The frozen rtl/ and tb/ rebuild the released database, so the change of
 # release 1.1 stays as patches in eco/. They are applied to a fresh copy
 # whenever a patch or a frozen source changes, and a hunk that does not
-# apply exactly stops the build.
+# apply exactly stops the build. The marker file lists the hashes of the
+# patched RTL, so that synthesis of the copy reruns when its content
+# changes and not for a change of the bench alone.
 ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_TREES = rtl tb model tests/unit/apb
@@ -17,7 +19,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(shell find $(ECO_TREES) -type f -not -name 
 	for file in $(ECO_PATCHES); do \
 	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$file || exit 1; \
 	done
-	touch $@
+	find $(ECO_SRC)/rtl -type f | LC_ALL=C sort | xargs sha256sum > $@
 
 .PHONY: eco-src eco-function
 eco-src: $(ECO_SRC)/applied
