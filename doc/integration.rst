@@ -716,6 +716,94 @@ The check does not time shift mode, which has no model, nor the chip's own
 wires (the die pin nets have no parasitics). It runs no DRC beyond the
 router's own, and no LVS or antenna check of the chip.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed database of release 1.0. It adds the
+fault interrupt and a new revision (Deneb-DPD interface, Fault interrupt).
+The ports are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - offset
+     - change in release 1.1
+   * - ``FAULT_ENABLE``
+     - 0x054
+     - new, RW, reset 0: [11:0] one enable for each FLAGS bit
+   * - ``IRQ_STATUS``
+     - unchanged
+     - [2] fault (RW1C), set when a FLAGS bit whose enable is 1 becomes set
+   * - ``IRQ_ENABLE``
+     - unchanged
+     - [2:0]; ``irq`` is still the OR of the enabled status bits
+   * - ``ID``
+     - unchanged
+     - reads 4450_4402
+
+The fault event reaches pclk through the existing event handshake from
+clk_core, so the block has no new crossing. ``make eco-views`` writes the
+views of the ECO layout into ``build/eco/views/`` by the rules and under
+the file names of release 1.0, and the notes above hold for them.
+
+The ECO sign-off configuration's frozen check holds the ECO layout to the
+final DEF of release 1.0: ports, pins, pin order, outline, the placement of
+every kept cell, the clock tree apart from the 17 new registers, and the
+power grid on V7 to M9. The pin shapes, the supply pins and the outline of
+the LEF are those of release 1.0, and ``fb_pin_table.rst`` of the two
+layouts is identical, so the feedback pin order above holds unchanged. The
+lane table of the ECO layout equals that of release 1.0 to the 0.1 ps
+(worst difference -25.2 ps, run ``rel11_r1``).
+
+These figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - clk_core register clock pins
+     - 17,306
+     - 17,320
+   * - pclk insertion at SS (model)
+     - 73 to 85 ps
+     - 74 to 85 ps
+   * - reference pin of the clk_core port delays
+     - ``u_qr.buffer[3][2][24]$_DFFE_PP_/CLK``
+     - ``u_qr.u_rotate_0.x_i_q[13]$_DFF_P_/CLK``
+   * - reference pin of the pclk port delays
+     - ``u_apb.mu_q[2]$_DFFE_PP_/CLK``
+     - ``u_apb.cfg_hold_q[51]$_DFFE_PP_/CLK``
+   * - reference pin arrival of clk_core, SS and FF (view check)
+     - 277.90, 166.37 ps
+     - 277.94, 166.40 ps
+   * - reference pin arrival of pclk, SS and FF (view check)
+     - 88.35, 52.46 ps
+     - 89.12, 52.83 ps
+   * - worst APB input setup slack at SS (view check, ``u_apb.prdata_q[9]``)
+     - 4,041.4 ps
+     - 3,939.9 ps
+   * - obstruction rectangles of the LEF on M2 to M7
+     - 24,663
+     - 24,625, where the ECO's wires run
+
+The port delays count from the register nearest the mean clock arrival,
+and the new registers moved that mean, so the hand-off SDC of the ECO names
+other reference pins for clk_core and pclk. The worst APB input path ends at the same read data register and is 101 ps slower through the patched read multiplexer, and the worst figure of every other port group moved by 2.6 ps or less. The other clocks'
+reference pins, the insertion of every other clock, the lane windows, the
+pin capacitances and the transition limits of the models are unchanged.
+On the ECO's views of run ``rel11_r1`` the view check passes (103 of 103
+figures within 1.92 ps of the ECO's sign-off run). The chip check fails:
+the crossings, supply pins and the 30 port figures pass, but routing ends
+with two M5 spacing violations, one at the ``apb_pready`` pin of each
+instance. Over that pin the ECO's abstract has M5 obstructions from 0.084
+to 0.227 um above the die edge, where release 1.0's has almost none, and
+the chip's route into the pin breaks the spacing rule against them. Which
+wires of the ECO make those obstructions was not traced. This is open
+(below).
+
 Measured and estimated
 ----------------------
 
@@ -768,6 +856,9 @@ chip:
    * - the scan_clk reference pin of the hand-off shift SDC sits off
        sign-off's mean arrival
      - 1.95 ps at SS
+   * - release 1.1 only: the chip check routes into the ``apb_pready`` pin
+       of the ECO's abstract with an M5 spacing violation
+     - 2 violations on two instances (run ``rel11_r1``)
    * - peak power while the QR array folds is an estimate from register
        densities, with no glitch power in the gate-level figure
      - 180.8 mW (own estimate) against 94.5 mW (sign-off, workload average)

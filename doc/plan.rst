@@ -599,7 +599,9 @@ as patches in ``eco/`` (``rtl.patch``, ``tb.patch`` and ``tests.patch`` for
 the register unit bench). ``make eco-src`` applies them to a copy under
 ``build/eco/src`` and stops on any hunk that does not apply exactly, and
 ``make eco-function`` runs the lock, design and bench checks of the ECO
-sign-off configuration on that copy.
+sign-off configuration on that copy. ``make eco`` synthesizes the copy and
+runs the ECO stage on the released database, and ``make signoff`` judges
+both layouts.
 
 The change lies in ``dpd_apb_regs`` alone. The fault event takes a third bit
 of the existing clk_core to pclk event handshake, so no crossing, clock or RAM

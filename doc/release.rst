@@ -30,6 +30,15 @@ over. Each release's sign-off runs are made in a fresh clone of that commit.
        shell
      - SIGNOFF PASS, 30 checks with ``record``, on the same build in the
        same clone
+   * - 1.1, not released
+     -
+     - ``rel11_r1``, the ECO on the layout of 1.0 (ECO DEF sha256
+       e9108f87)
+     - FAIL in a fresh clone of 4280d0b: release 1.0 SIGNOFF PASS, 29
+       checks; the ECO configuration SIGNOFF FAIL, 29 checks passed and
+       ``mutants`` failed (25 of 30, bar 26); the chip check of the ECO's
+       views failed
+     - not made
 
 Release 1.0.1
 -------------
@@ -91,6 +100,81 @@ icg-case``) came in the commits after e0daa66. They read the release's
 views and change none of them. ``runs/drc_markers.rst`` records where the
 unjudged via markers lie and the grid trials made on the routed database,
 none of which was applied.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the fault interrupt: ``FAULT_ENABLE`` at 0x054 holds one
+enable for each FLAGS bit, ``IRQ_STATUS.fault`` is set when an enabled
+FLAGS bit becomes set, ``IRQ_ENABLE`` has three bits, and ID reads
+4450_4402 (Deneb-DPD interface, Fault interrupt). It is made as an ECO on
+the routed database of release 1.0, so rtl/, tb/ and the layout scripts are
+those of release 1.0 and still rebuild its database byte for byte. The
+RTL and bench change stands as patches in ``eco/``. ``make eco`` applies
+them to a copy, synthesizes it with the release's synthesis script, finds
+the changed cones by function and runs one ECO stage on the released
+database (``flow/eco_fault.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO figure
+     - value
+   * - cells added, removed, moved, resized
+     - 450, 306, 0, 0 (goal: at most 686 added, twice the 343 cells by
+       which the patched synthesis exceeds the released one)
+   * - new registers
+     - 17, on the nearest leaf of their own clock tree and in the nearest
+       scan chain
+   * - nets rerouted
+     - 1,009 by the stage, 1,458 by the frozen check (the difference is
+       traced in ``runs/rel11_r1.rst``)
+   * - router violations
+     - 0
+   * - time
+     - the stage 51 s, ``make eco`` 5.5 minutes (synthesis, cone search,
+       stage and GDS)
+   * - final DEF
+     - sha256 e9108f87, the same in runs ``eco_r1``, ``eco_r2`` and
+       ``rel11_r1``
+
+``make signoff`` rebuilds release 1.0 and then the ECO, and runs both
+sign-off configurations, the own checks on both layouts and the view and
+chip checks on both sets of views. Its run in a fresh clone of 4280d0b
+(``runs/rel11_r1.rst``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0
+     - release 1.1 (ECO)
+   * - sign-off
+     - SIGNOFF PASS, 29 checks, 78 minutes
+     - SIGNOFF FAIL, 29 checks passed, ``mutants`` failed, 94 minutes
+   * - own checks
+     - ten of ten
+     - ten of ten, the gate-level bench with the ``fault`` run
+   * - view check
+     - PASS, 103 of 103 within 1.95 ps
+     - PASS, 103 of 103 within 1.92 ps
+   * - chip check
+     - PASS, 1,282 M7 crossings over each instance, 30 of 30 port
+       figures
+     - FAIL: two M5 spacing violations at the ``apb_pready`` pin, one on
+       each instance; crossings, supply and the 30 port figures pass
+
+The ECO's mutants group catches 25 of 30 in the draw over all modules,
+against a bar of 26. The new survivor, mutant 3, lies in ``u_qr``, which
+the patch does not touch. The same command proves it equivalent in the
+release's run and leaves it undecided on the ECO's RTL, twice. By the RTL
+no input can show it, so no test can catch it. The item is open in
+``signoff/pending`` as a fault of the command, with no own check in its
+place yet. The chip check of the ECO's views also fails, at the
+``apb_pready`` pin, where the ECO's M5 wires crowd the pin's access
+(Deneb-DPD integration notes, Release 1.1). Release 1.1 is not released. Every other figure of release
+1.0 holds on the ECO layout, with the hold of a scan port path 0.5 ps
+lower (+9.3 ps) because its reference register moved.
 
 Delivered
 ---------

@@ -124,9 +124,20 @@ reached, macros excluded.
      - +52.5 (OpenROAD, SS, the stage's extraction)
      - 0
      - +8.3 functional, +9.2 shift (OpenROAD, FF)
-     - overflow 1 in the incremental route, not traced
+     - overflow 1 in the incremental route, cleared by its passes
+       (``rel11_r1.rst``)
      - 0
      - 16,467 (sign-off placement group)
+   * - ``rel11_r1``
+     - ``make signoff`` over release 1.0 and the release 1.1 ECO in a
+       fresh clone: 1.0 SIGNOFF PASS, the ECO SIGNOFF FAIL on mutants
+       alone
+     - +60.4 (sign-off, SS, both layouts)
+     - 0
+     - +9.3 functional and shift on the ECO, +9.9 on 1.0 (sign-off, FF)
+     - 0 (as ``final_r5``)
+     - 0
+     - 16,467 (ECO), 16,448 (1.0)
 
 Records:
 
@@ -168,3 +179,7 @@ Records:
   fresh clone.
 - ``eco_r1.rst``: the release 1.1 change found by function and put on the
   released routed database as one ECO stage.
+- ``rel11_r1.rst``: ``make signoff`` over both layouts from a clean
+  checkout, the two sign-off verdicts, the figures of both layouts, the
+  mutant that the command leaves undecided on the ECO's RTL, and the trace
+  of the ECO stage's overflow, hold change and rerouted nets.

@@ -226,3 +226,5 @@ Not checked
   written from the ECO DEF and not opened.
 - The overflow of 1 that the incremental global route reported was not
   traced, and the hold change at ``bank_0[6][25]`` was not looked into.
+  Both were traced later, with the rerouted-net count
+  (``runs/rel11_r1.rst``, Loose ends of the ECO stage).

@@ -13,3 +13,17 @@ deneb_dpd,setup_slack_ns,0.060436
 deneb_dpd,synth_cells,92468
 deneb_dpd,timed_endpoints,77606
 deneb_dpd,wire_length_um,692713
+deneb_dpd_eco,bench_row_cycles,112.4
+deneb_dpd_eco,cell_area_um2,16467.1
+deneb_dpd_eco,core_area_um2,39712.3
+deneb_dpd_eco,die_area_um2,40595.5
+deneb_dpd_eco,excepted_endpoints,20773
+deneb_dpd_eco,exceptions,19
+deneb_dpd_eco,hold_slack_ns,0.009327
+deneb_dpd_eco,max_delays_ns,2.1111
+deneb_dpd_eco,period_ns,1.1111
+deneb_dpd_eco,power_mw,94.5523
+deneb_dpd_eco,setup_slack_ns,0.060436
+deneb_dpd_eco,synth_cells,92811
+deneb_dpd_eco,timed_endpoints,77674
+deneb_dpd_eco,wire_length_um,697704
