@@ -800,9 +800,12 @@ the crossings, supply pins and the 30 port figures pass, but routing ends
 with two M5 spacing violations, one at the ``apb_pready`` pin of each
 instance. Over that pin the ECO's abstract has M5 obstructions from 0.084
 to 0.227 um above the die edge, where release 1.0's has almost none, and
-the chip's route into the pin breaks the spacing rule against them. Which
-wires of the ECO make those obstructions was not traced. This is open
-(below).
+the chip's route into the pin breaks the spacing rule against them. They are
+the ECO's own wire: the patch joins two new loads (``eco_cell_220/D`` and
+``eco_cell_365/A1``) to the port net ``apb_pready``, and the router took
+their branch from the pin itself, on M5 and M4 within 0.2 um of the edge
+(92.65 to 92.99 um in x). In release 1.0 the net has only its driver. This
+is open (below).
 
 Measured and estimated
 ----------------------

@@ -171,8 +171,8 @@ release's run and leaves it undecided on the ECO's RTL, twice. By the RTL
 no input can show it, so no test can catch it. The item is open in
 ``signoff/pending`` as a fault of the command, with no own check in its
 place yet. The chip check of the ECO's views also fails, at the
-``apb_pready`` pin, where the ECO's M5 wires crowd the pin's access
-(Deneb-DPD integration notes, Release 1.1). Release 1.1 is not released. Every other figure of release
+``apb_pready`` pin, where the ECO routed a branch of the port net to two
+new loads from the pin itself (Deneb-DPD integration notes, Release 1.1). Release 1.1 is not released. Every other figure of release
 1.0 holds on the ECO layout, with the hold of a scan port path 0.5 ps
 lower (+9.3 ps) because its reference register moved.
 

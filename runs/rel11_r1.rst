@@ -243,7 +243,18 @@ against the abstract's obstructions, on both instances::
 The pin is 24 nm wide on M5 at the south edge (x 92.976 um). Over it the
 ECO's abstract has M5 obstructions from 0.084 to 0.227 um above the edge
 (87.2 to 93.3 um in x), where release 1.0's has almost none above
-0.084 um. Which of the ECO's wires make them was not traced.
+0.084 um. They are the ECO's own wire. The patch joins two new loads
+(``eco_cell_220/D`` and ``eco_cell_365/A1``) to the port net, which in
+release 1.0 has only its driver, and the router took their branch from
+the pin itself::
+
+   release 1.0:  - apb_pready ( PIN apb_pready ) ( hold18779 Y )
+                   NEW M5 ( 92988 12 ) ( * 60 )   NEW M3 ( 92997 60 ) ( * 1164 ) ...
+   release 1.1:  - apb_pready ( PIN apb_pready ) ( hold18779 Y ) ( eco_cell_220 D ) ( eco_cell_365 A1 )
+                   NEW M5 ( 92988 12 ) ( * 204 )  NEW M4 ( 92652 204 ) ( 92988 * )  NEW M5 ( 92652 204 ) ( * 5772 ) ...
+
+A fix belongs in the ECO stage, which should keep new branches of a port
+net away from the pin. It was not made in this run.
 
 Loose ends of the ECO stage
 ---------------------------
@@ -346,8 +357,7 @@ Not checked
 - The release run (``--release``) of the ECO configuration was not made,
   since its mutants group fails and its pending row would stay open.
 - No own check stands in for the mutant that the command left undecided.
-- The wires inside the ECO layout that make the M5 obstructions over
-  ``apb_pready`` were not traced, and no fix was tried.
+- No fix was tried for the ECO's branch at the ``apb_pready`` pin.
 - Synthesis of the patched copy reran only when its file list changed,
   not when the patched RTL did, since the copy's marker file was empty.
   The marker now lists the hashes of the patched RTL (commit after this
