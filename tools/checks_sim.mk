@@ -37,3 +37,8 @@ WORKLOAD_SIM = $(SIM) sim -f $(RTL_LIST) $(RTL_MODELS) $(BENCH_FILES) tests/powe
 WORKLOAD_GATE_SIM = $(SIM) sim -f $(CHECKS)/gate_activity/cells.f $(MEMORY_MODELS) $(1) $(BENCH_FILES) \
     tests/power/workload_gate_dump.sv \
     --top workload_gate_dump --seed 1 -nospecify +test=workload +period_ns=1.1111 +scan_out_free +dump_file=$(2) $(3)
+
+# The bench on the RTL with the QR column parity checker bound in. $(1) is
+# the run's plusargs.
+QR_PARITY_SIM = $(SIM) sim -f $(RTL_LIST) $(RTL_MODELS) $(BENCH_FILES) tests/mutants/qr_column_parity.sv \
+    --top deneb_dpd_tb --seed 1 $(1) +period_ns=1.1111
