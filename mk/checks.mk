@@ -133,3 +133,33 @@ $(CHECKS)/reset_xprop.result:
 	    { $(call sim_result,$(CHECKS)/reset_xprop_$$seed.log); } | sed "s/\$$/ (seed $$seed)/"; \
 	done | sort | head -1 > $@
 	@cat $@
+
+# QR COLUMN PARITY
+# Stands in for the mutant that sign-off leaves undecided on the release 1.1
+# RTL (signoff/pending). Every run of the bench, with a checker bound into
+# the QR array that fails when rotation cell 0 is valid with an odd column.
+# A run's plusargs are joined by commas in the list.
+DESIGN_JSON ?= design.json
+QR_PARITY_RUNS ?= $(shell $(PYTHON) -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+
+.PHONY: qr-parity
+qr-parity:
+	@mkdir -p $(CHECKS)/qr_parity
+	@rm -f $(CHECKS)/qr_parity/*.log $(CHECKS)/qr_parity.result
+	-for run in $(QR_PARITY_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr '=,' '_-'); \
+	    $(CHECKS_PIN) $(call QR_PARITY_SIM,$$(echo $$run | tr ',' ' ')) > $(CHECKS)/qr_parity/$$name.log 2>&1; \
+	    echo "exit $$?" >> $(CHECKS)/qr_parity/$$name.log; \
+	done
+	@runs=0; failed=0; first=; \
+	for log in $(CHECKS)/qr_parity/*.log; do \
+	    runs=$$((runs + 1)); \
+	    if grep -q 'QR PARITY' $$log || ! grep -q '^exit 0$$' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	        failed=$$((failed + 1)); \
+	        [ -n "$$first" ] || first="$$(basename $$log .log): $$(grep -m1 -o 'QR PARITY.*\|BENCH FAIL.*\|^ERROR.*' $$log || echo 'no verdict')"; \
+	    fi; \
+	done; \
+	if [ $$runs -eq $(words $(QR_PARITY_RUNS)) ] && [ $$failed -eq 0 ]; then \
+	    echo "PASS $$runs bench runs, rotation cell 0 never valid with an odd column" > $(CHECKS)/qr_parity.result; \
+	else echo "FAIL $$failed of $$runs runs (of $(words $(QR_PARITY_RUNS))), first $$first" > $(CHECKS)/qr_parity.result; fi
+	@cat $(CHECKS)/qr_parity.result; grep -q '^PASS' $(CHECKS)/qr_parity.result

@@ -95,7 +95,7 @@ ECO_VARS = FINAL=$(ECO_DIR)/final VIEWS=$(ECO_VIEWS) LOGS=$(ECO_DIR)/logs \
     GATE_SIM_TESTS="$(GATE_SIM_TESTS) fault" \
     SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) VIEW_CHECK=$(ECO_CHECKS)/views CHIP_CHECK=$(ECO_CHECKS)/chip
 
-.PHONY: eco-views eco-check-results eco-checks eco-views-check eco-chip-check
+.PHONY: eco-views eco-check-results eco-checks eco-views-check eco-chip-check eco-qr-parity
 eco-views: eco-gds $(VIEW_LIBERTY)/unpacked
 	$(MAKE) --no-print-directory views $(ECO_VARS)
 
@@ -110,3 +110,6 @@ eco-views-check: $(VIEW_LIBERTY)/unpacked
 
 eco-chip-check: $(VIEW_LIBERTY)/unpacked
 	$(MAKE) --no-print-directory chip-check $(ECO_VARS)
+
+eco-qr-parity: $(ECO_SRC)/files.f
+	$(MAKE) --no-print-directory qr-parity $(ECO_VARS) DESIGN_JSON=design_eco.json

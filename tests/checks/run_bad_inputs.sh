@@ -8,7 +8,7 @@ CPUS=${SELFTEST_CPUS:-13-14}
 PIN="taskset -c $CPUS"
 OPENROAD=${OPENROAD:-openroad}
 FINAL_DEF=$BUILD/final/deneb_dpd.def
-ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate ir_estimate_gate check_floorplan pending_rows signoff_verdict views_check icg_case timing_record"
+ALL="lane_table clock_report vt_share outline m7_reserve scan_shift scan_order reset_xprop gate_sim ir_estimate ir_estimate_gate check_floorplan pending_rows signoff_verdict qr_parity views_check icg_case timing_record"
 CHECKS=${*:-$ALL}
 missed=0
 
@@ -271,6 +271,23 @@ for check in $CHECKS; do
         status=$?
         verdict signoff_verdict "$status" "$(tail -1 "$dir/check.log" | sed 's/^make signoff: //')" "$dir/check.log" \
             "FAILED (status 2)" "FAILED\|did not run\|unreadable"
+        ;;
+    qr_parity)
+        # A copy of the patched sources whose slots step their columns by
+        # one, so that rotation cell 0 takes odd columns; the workload run
+        # alone.
+        dir=$(fresh qr_parity)
+        status=0
+        if [ -f "$BUILD/eco/src/files.f" ]; then
+            cp -r "$BUILD/eco/src/rtl" "$BUILD/eco/src/tb" "$dir/"
+            sed -i "s/slot_next\[s\]\[c\] + ((ROT_CELLS == 2) ? 5'd2 : 5'd1)/slot_next[s][c] + 5'd1/" "$dir/rtl/dpd_qr_array.sv"
+            sed "s|^$BUILD/eco/src/rtl/|$dir/rtl/|" "$BUILD/eco/src/files.f" > "$dir/files.f"
+            make --no-print-directory qr-parity BUILD="$BUILD" CHECKS="$dir" RTL_LIST="$dir/files.f" SRC_DIR="$dir" \
+                QR_PARITY_RUNS=+test=workload CHECKS_CPUS="$CPUS" > "$dir/check.log" 2>&1
+            status=$?
+        fi
+        verdict qr_parity "$status" "$(first_line "$dir/qr_parity.result")" "$dir/qr_parity.result" \
+            "QR PARITY: cell 0 valid with odd column"
         ;;
     views_check)
         # The hand-off views with the create_clock of fb_clk taken out of
