@@ -169,8 +169,10 @@ against a bar of 26. The new survivor, mutant 3, lies in ``u_qr``, which
 the patch does not touch. The same command proves it equivalent in the
 release's run and leaves it undecided on the ECO's RTL, twice. By the RTL
 no input can show it, so no test can catch it. The item is open in
-``signoff/pending`` as a fault of the command, with no own check in its
-place yet. The chip check of the ECO's views also fails, at the
+``signoff/pending`` as a fault of the command. ``make eco-qr-parity``
+stands in for it: a checker bound into the QR array finds rotation cell 0
+never valid with an odd column in any of the 11 bench runs of the patched
+RTL, and fails on a copy whose slots step by one. The chip check of the ECO's views also fails, at the
 ``apb_pready`` pin, where the ECO routed a branch of the port net to two
 new loads from the pin itself (Deneb-DPD integration notes, Release 1.1). Release 1.1 is not released. Every other figure of release
 1.0 holds on the ECO layout, with the hold of a scan port path 0.5 ps

@@ -120,7 +120,21 @@ signoff/deneb_dpd_eco.toml --only mutants -j 6``, 635 s)
 gave the same 25 of 30, with mutant 3 again a survivor under the same proof
 command, so the miss repeats. It is listed in ``signoff/pending`` as a
 fault of the command's proof, since the same command decides the same
-unchanged code on release 1.0's RTL. No own check stands in for it yet.
+unchanged code on release 1.0's RTL.
+
+After this run an own check was added to stand in for it (commit 02896ac,
+``make qr-parity`` and ``make eco-qr-parity``). A checker bound into the QR
+array (``tests/mutants/qr_column_parity.sv``) fails any bench run in which
+rotation cell 0 is valid with an odd column. From that commit, on this
+run's build, the 11 bench runs of the patched RTL and the 10 of release 1.0
+pass it, and a copy of the patched RTL whose slots step their columns by
+one fails it in the workload run (``make check-selftest``)::
+
+   PASS 11 bench runs, rotation cell 0 never valid with an odd column
+   qr_parity        FAILED  FAIL 1 of 1 runs (of 1), first test_workload: ERROR: tests/mutants/qr_column_parity.sv:9: QR PARITY: cell 0 valid with odd column 3 at 13729000
+
+The check holds the invariant on the bench's stimuli only. It is not a
+proof for every input.
 
 Figures of the two layouts
 --------------------------
@@ -356,7 +370,8 @@ Not checked
 
 - The release run (``--release``) of the ECO configuration was not made,
   since its mutants group fails and its pending row would stay open.
-- No own check stands in for the mutant that the command left undecided.
+- The own check that stands in for the undecided mutant covers the
+  bench's stimuli, not every input, and no formal proof was made.
 - No fix was tried for the ECO's branch at the ``apb_pready`` pin.
 - Synthesis of the patched copy reran only when its file list changed,
   not when the patched RTL did, since the copy's marker file was empty.
