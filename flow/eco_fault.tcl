@@ -43,7 +43,9 @@ proc touch {net} {
 }
 
 # A reference is a new net, an output pin of the layout or a port. An input
-# port that feeds one port buffer is taken after that buffer.
+# port that feeds one port buffer is taken after that buffer. An output port
+# driven by a buffer is taken ahead of it, so that no new branch leaves from
+# the pin, where the router would crowd the chip's access to it.
 proc net_of {reference} {
     set block [ord::get_db_block]
     lassign $reference kind name pin
@@ -62,9 +64,11 @@ proc net_of {reference} {
             set net [[$block findBTerm $name] getNet]
             set loads [$net getITerms]
             if {[llength $loads] == 1} {
-                set buffer [[lindex $loads 0] getInst]
+                set iterm [lindex $loads 0]
+                set buffer [$iterm getInst]
                 if {[string match BUF* [[$buffer getMaster] getName]]} {
-                    set net [[$buffer findITerm Y] getNet]
+                    set side [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
+                    set net [[$buffer findITerm $side] getNet]
                 }
             }
         }
