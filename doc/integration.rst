@@ -804,8 +804,11 @@ the chip's route into the pin breaks the spacing rule against them. They are
 the ECO's own wire: the patch joins two new loads (``eco_cell_220/D`` and
 ``eco_cell_365/A1``) to the port net ``apb_pready``, and the router took
 their branch from the pin itself, on M5 and M4 within 0.2 um of the edge
-(92.65 to 92.99 um in x). In release 1.0 the net has only its driver. This
-is open (below).
+(92.65 to 92.99 um in x). In release 1.0 the net has only its driver. The
+ECO stage now joins such loads ahead of the port's buffer (commit 527d32b),
+and on that layout the chip check routes both instances with 0 violations
+(run ``eco_r3``), but that layout has no sign-off run yet. This stays open
+(below).
 
 Measured and estimated
 ----------------------
@@ -861,7 +864,8 @@ chip:
      - 1.95 ps at SS
    * - release 1.1 only: the chip check routes into the ``apb_pready`` pin
        of the ECO's abstract with an M5 spacing violation
-     - 2 violations on two instances (run ``rel11_r1``)
+     - 2 violations on two instances (run ``rel11_r1``); 0 after the fix
+       of commit 527d32b (run ``eco_r3``), whose layout is not signed off
    * - peak power while the QR array folds is an estimate from register
        densities, with no glitch power in the gate-level figure
      - 180.8 mW (own estimate) against 94.5 mW (sign-off, workload average)

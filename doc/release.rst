@@ -174,7 +174,10 @@ stands in for it: a checker bound into the QR array finds rotation cell 0
 never valid with an odd column in any of the 11 bench runs of the patched
 RTL, and fails on a copy whose slots step by one. The chip check of the ECO's views also fails, at the
 ``apb_pready`` pin, where the ECO routed a branch of the port net to two
-new loads from the pin itself (Deneb-DPD integration notes, Release 1.1). Release 1.1 is not released. Every other figure of release
+new loads from the pin itself (Deneb-DPD integration notes, Release 1.1).
+Commit 527d32b joins such loads ahead of the port's buffer, and the chip
+check then routes the ECO's views with 0 violations (run ``eco_r3``), but
+that layout has no sign-off run yet. Release 1.1 is not released. Every other figure of release
 1.0 holds on the ECO layout, with the hold of a scan port path 0.5 ps
 lower (+9.3 ps) because its reference register moved.
 

@@ -138,6 +138,15 @@ reached, macros excluded.
      - 0 (as ``final_r5``)
      - 0
      - 16,467 (ECO), 16,448 (1.0)
+   * - ``eco_r3``
+     - the ECO stage with new loads of an output port joined ahead of its
+       buffer; views and chip check, no sign-off run
+     - +52.5 (OpenROAD, SS, the stage's extraction)
+     - 0
+     - +8.3 functional, +9.2 shift (OpenROAD, FF)
+     - overflow 1 reported by the incremental route, not traced
+     - 0
+     -
 
 Records:
 
@@ -182,4 +191,5 @@ Records:
 - ``rel11_r1.rst``: ``make signoff`` over both layouts from a clean
   checkout, the two sign-off verdicts, the figures of both layouts, the
   mutant that the command leaves undecided on the ECO's RTL, and the trace
-  of the ECO stage's overflow, hold change and rerouted nets.
+  of the ECO stage's overflow, hold change and rerouted nets; and
+  ``eco_r3``, the ECO stage fix for the chip check's ``apb_pready`` miss.

@@ -268,7 +268,7 @@ the pin itself::
                    NEW M5 ( 92988 12 ) ( * 204 )  NEW M4 ( 92652 204 ) ( 92988 * )  NEW M5 ( 92652 204 ) ( * 5772 ) ...
 
 A fix belongs in the ECO stage, which should keep new branches of a port
-net away from the pin. It was not made in this run.
+net away from the pin. It was not made in this run (see After the run).
 
 Loose ends of the ECO stage
 ---------------------------
@@ -364,6 +364,45 @@ segments as sets:
 The SPECIALNETS sections are identical, so grid, fillers and taps did not
 change. The frozen check's own rule was not read. Its count is matched
 exactly by new, removed and changed nets.
+
+After the run: the ECO stage fix (eco_r3)
+-----------------------------------------
+
+Commit 527d32b makes the ECO stage join a new load of an output port
+ahead of the buffer that drives the port (``hold18779``, BUFx2, for
+``apb_pready``), so no new branch leaves from the pin. Run ``eco_r3``
+repeated ``make eco``, ``make eco-timing``, ``make eco-views`` and ``make
+eco-chip-check`` from that commit on a copy of the build of ``eco_r2``, on
+cores 0 to 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rel11_r1``
+     - ``eco_r3``
+   * - cells added, removed, moved
+     - 450, 306, 0
+     - 449, 306, 0 (one repair buffer fewer)
+   * - nets rerouted by the stage; router violations
+     - 1,009; 0
+     - 1,008; 0
+   * - functional setup and hold, shift setup and hold (OpenROAD, ps)
+     - +52.5, +8.3, +2,327.0, +9.2
+     - +52.5, +8.3, +2,327.2, +9.2
+   * - loads of the port net ``apb_pready``
+     - the driver and two new cells
+     - the driver alone
+   * - chip check, routing of two instances
+     - 2 M5 spacing violations
+     - 0 violations, 490 die pin nets and 2,564 crossings, 1,282 M7
+       crossings over each
+
+The chip check's timing part has no figures on ``eco_r3``, because it
+compares with the view check, which needs a sign-off run of the same
+layout. No sign-off run, own check or view check was made on this layout,
+so the ECO layout of the current commit is not the one that ``rel11_r1``
+judged, and none of its sign-off is run.
 
 Not checked
 -----------
