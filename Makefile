@@ -93,12 +93,15 @@ function:
 # SIGN-OFF
 # Release 1.0 is rebuilt, then the release 1.1 ECO on its final database,
 # with the hand-off views of both layouts. The two sign-off configurations
-# run one after the other, since a run holds some 15 GB, and each writes its
-# figures to runs/signoff.csv. The own checks of both layouts run beside
-# them on CPUs of their own, and the view and chip checks of both sets of
-# views follow. Every step runs to its end, and the verdict fails where any
-# of them failed, for either layout.
+# run one after the other, since a run holds some 15 GB, with the release
+# bars, so that an open item fails, and each compares its main figures with
+# runs/signoff.csv. After a change that moves them, SIGNOFF_FLAGS=--record
+# writes the figures instead, and the file is committed. The own checks of
+# both layouts run beside them on CPUs of their own, and the view and chip
+# checks of both sets of views follow. Every step runs to its end, and the
+# verdict fails where any of them failed, for either layout.
 SIGNOFF_CONFIGS = $(TOP) $(TOP)_eco
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_STEPS = $(BUILD)/signoff/steps.txt
 signoff_step = $(2) > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; echo "$(1) $$status" >> $(SIGNOFF_STEPS); \
     tail -n 3 $(BUILD)/signoff/$(1).log
@@ -109,7 +112,7 @@ signoff: gds views eco-gds eco-views
 	@$(MAKE) --no-print-directory check-results > $(BUILD)/signoff/check_results.log 2>&1 & \
 	$(MAKE) --no-print-directory eco-check-results > $(BUILD)/signoff/eco_check_results.log 2>&1 & \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$config; \
+	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$config; \
 	    echo "$$config $$?" >> $(SIGNOFF_STEPS); \
 	done; \
 	wait
