@@ -147,6 +147,17 @@ reached, macros excluded.
      - overflow 1 reported by the incremental route, not traced
      - 0
      -
+   * - ``rel11_r2``
+     - ``make signoff`` with the release bars in a fresh clone, on the ECO
+       with new port loads joined ahead of the port's buffer: 1.0 SIGNOFF
+       PASS, the ECO SIGNOFF FAIL on its ``tool:`` mutants row alone; view
+       and chip checks pass on both layouts
+     - +60.4 (sign-off, SS, both layouts)
+     - 0
+     - +9.3 on the ECO, +9.9 on 1.0 (sign-off, FF)
+     - 0 (as ``final_r5``)
+     - 0
+     - 16,467 (ECO), 16,448 (1.0)
 
 Records:
 
@@ -193,3 +204,7 @@ Records:
   mutant that the command leaves undecided on the ECO's RTL, and the trace
   of the ECO stage's overflow, hold change and rerouted nets; and
   ``eco_r3``, the ECO stage fix for the chip check's ``apb_pready`` miss.
+- ``rel11_r2.rst``: ``make signoff`` with the release bars over both
+  layouts from a clean checkout, on the ECO layout with the ``apb_pready``
+  fix: both release verdicts, the ECO's figures and view changes, the chip
+  check on its views, and the retried ``tool:`` row.
