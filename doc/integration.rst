@@ -721,7 +721,8 @@ Release 1.1
 
 Release 1.1 is an ECO on the routed database of release 1.0. It adds the
 fault interrupt and a new revision (Deneb-DPD interface, Fault interrupt).
-The ports are unchanged.
+The ports are unchanged. Its views come from commit c47c290, and it is not
+signed off (Open items).
 
 .. list-table::
    :header-rows: 1
@@ -754,9 +755,10 @@ power grid on V7 to M9. The pin shapes, the supply pins and the outline of
 the LEF are those of release 1.0, and ``fb_pin_table.rst`` of the two
 layouts is identical, so the feedback pin order above holds unchanged. The
 lane table of the ECO layout equals that of release 1.0 to the 0.1 ps
-(worst difference -25.2 ps, run ``rel11_r1``).
+(worst difference -25.2 ps, runs ``rel11_r1`` and ``rel11_r2``).
 
-These figures moved:
+These figures moved (run ``rel11_r2``, the views of both layouts built by
+the same call):
 
 .. list-table::
    :header-rows: 1
@@ -767,48 +769,57 @@ These figures moved:
    * - clk_core register clock pins
      - 17,306
      - 17,320
-   * - pclk insertion at SS (model)
-     - 73 to 85 ps
-     - 74 to 85 ps
    * - reference pin of the clk_core port delays
      - ``u_qr.buffer[3][2][24]$_DFFE_PP_/CLK``
      - ``u_qr.u_rotate_0.x_i_q[13]$_DFF_P_/CLK``
    * - reference pin of the pclk port delays
      - ``u_apb.mu_q[2]$_DFFE_PP_/CLK``
-     - ``u_apb.cfg_hold_q[51]$_DFFE_PP_/CLK``
+     - ``u_apb.u_cfg_ack_sync.stage_q[0]$_DFF_P_/CLK``
    * - reference pin arrival of clk_core, SS and FF (view check)
      - 277.90, 166.37 ps
      - 277.94, 166.40 ps
    * - reference pin arrival of pclk, SS and FF (view check)
      - 88.35, 52.46 ps
-     - 89.12, 52.83 ps
+     - 89.29, 52.93 ps
+   * - pclk clock tree path in the SS model at the least input slew, min
+       and max
+     - 72.9, 79.9 ps
+     - 73.6, 80.9 ps
+   * - pclk minimum period in the SS model (pclk runs at 10 ns)
+     - 854.5 ps
+     - 1,076.5 ps
    * - worst APB input setup slack at SS (view check, ``u_apb.prdata_q[9]``)
      - 4,041.4 ps
-     - 3,939.9 ps
+     - 3,926.7 ps
+   * - worst functional hold at FF (sign-off)
+     - +9.9 ps
+     - +9.3 ps, at the scan input of a new register
    * - obstruction rectangles of the LEF on M2 to M7
      - 24,663
-     - 24,625, where the ECO's wires run
+     - 24,581, where the ECO's wires run
 
 The port delays count from the register nearest the mean clock arrival,
 and the new registers moved that mean, so the hand-off SDC of the ECO names
-other reference pins for clk_core and pclk. The worst APB input path ends at the same read data register and is 101 ps slower through the patched read multiplexer, and the worst figure of every other port group moved by 2.6 ps or less. The other clocks'
-reference pins, the insertion of every other clock, the lane windows, the
-pin capacitances and the transition limits of the models are unchanged.
-On the ECO's views of run ``rel11_r1`` the view check passes (103 of 103
-figures within 1.92 ps of the ECO's sign-off run). The chip check fails:
-the crossings, supply pins and the 30 port figures pass, but routing ends
-with two M5 spacing violations, one at the ``apb_pready`` pin of each
-instance. Over that pin the ECO's abstract has M5 obstructions from 0.084
-to 0.227 um above the die edge, where release 1.0's has almost none, and
-the chip's route into the pin breaks the spacing rule against them. They are
-the ECO's own wire: the patch joins two new loads (``eco_cell_220/D`` and
-``eco_cell_365/A1``) to the port net ``apb_pready``, and the router took
-their branch from the pin itself, on M5 and M4 within 0.2 um of the edge
-(92.65 to 92.99 um in x). In release 1.0 the net has only its driver. The
-ECO stage now joins such loads ahead of the port's buffer (commit 527d32b),
-and on that layout the chip check routes both instances with 0 violations
-(run ``eco_r3``), but that layout has no sign-off run yet. This stays open
-(below).
+other reference pins for clk_core and pclk. The worst APB input path ends
+at the same read data register and is 115 ps slower through the patched
+read multiplexer. The pclk minimum period of the model, its slowest
+register path inside the block, grew by 222 ps; that path was not traced.
+The
+other clocks' reference pins, the insertion of every other clock, the lane
+windows, the pin capacitances and the transition limits of the models are
+unchanged. On the ECO's views the view check passes (103 of 103 figures
+within 1.92 ps of the ECO's sign-off run), and the chip check passes:
+supply 116 of 116, 0 routing violations, 1,282 M7 crossings over each
+instance, and 30 of 30 port figures within +2.0 and -5.0 ps of the view
+check (largest difference 4.20 ps).
+
+On the ECO layout of run ``rel11_r1`` the chip check failed with two M5
+spacing violations at the ``apb_pready`` pin. The patch joined two new
+loads to the port net, and the router took their branch from the pin
+itself, which the abstract turned into M5 obstructions over the pin. The
+ECO stage now joins new loads of an output port ahead of the port's buffer
+(commit 527d32b), so ``apb_pready`` keeps only its driver, as in release
+1.0 (``runs/rel11_r1.rst``, ``runs/rel11_r2.rst``).
 
 Measured and estimated
 ----------------------
@@ -832,14 +843,20 @@ Measured and estimated
   SS, with the same worst slack of each path group as in OpenROAD. On run
   ``final_r5`` the shift SDC was read in OpenSTA 3.1.0 at SS and FF, with
   the same worst slack of each path group and the same scan_clk reference
-  pin arrival as in OpenROAD.
+  pin arrival as in OpenROAD. On run ``rel11_r2`` the ECO's netlist, SPEF
+  and both hand-off SDCs were read in OpenSTA 3.1.0 at SS and FF, with the
+  same worst slack of each path group as in the view check's OpenROAD
+  sessions; port groups and reference arrivals were not compared there.
 
 Open items
 ----------
 
 The block is signed off on run ``final_r6`` (release 1.0.1, the layout of
-``final_r5``) with no open sign-off row. These points stay open for the
-chip:
+``final_r5``) with no open sign-off row. Release 1.1 is not signed off: its
+sign-off configuration has one open row, the ``tool:`` row for a mutant
+that the sign-off command leaves undecided on the patched RTL (run
+``rel11_r2``). Its views pass the view and chip checks. These points stay
+open for the chip, for both releases:
 
 .. list-table::
    :header-rows: 1
@@ -862,10 +879,6 @@ chip:
    * - the scan_clk reference pin of the hand-off shift SDC sits off
        sign-off's mean arrival
      - 1.95 ps at SS
-   * - release 1.1 only: the chip check routes into the ``apb_pready`` pin
-       of the ECO's abstract with an M5 spacing violation
-     - 2 violations on two instances (run ``rel11_r1``); 0 after the fix
-       of commit 527d32b (run ``eco_r3``), whose layout is not signed off
    * - peak power while the QR array folds is an estimate from register
        densities, with no glitch power in the gate-level figure
      - 180.8 mW (own estimate) against 94.5 mW (sign-off, workload average)

@@ -30,15 +30,17 @@ over. Each release's sign-off runs are made in a fresh clone of that commit.
        shell
      - SIGNOFF PASS, 30 checks with ``record``, on the same build in the
        same clone
-   * - 1.1, not released
-     -
-     - ``rel11_r1``, the ECO on the layout of 1.0 (ECO DEF sha256
-       e9108f87)
-     - FAIL in a fresh clone of 4280d0b: release 1.0 SIGNOFF PASS, 29
-       checks; the ECO configuration SIGNOFF FAIL, 29 checks passed and
-       ``mutants`` failed (25 of 30, bar 26); the chip check of the ECO's
-       views failed
-     - not made
+   * - 1.1, not signed off
+     - c47c290
+     - ``rel11_r2``, the ECO on the layout of 1.0 (ECO DEF sha256
+       5fa97b80)
+     - FAIL in a fresh clone of c47c290, which runs both configurations
+       with the release bars: release 1.0 SIGNOFF PASS, 30 checks with
+       ``record``; the ECO configuration SIGNOFF FAIL, 30 checks passed and
+       ``mutants`` failed on its ``tool:`` row (25 of 30, bar 26); own,
+       view and chip checks pass on both layouts
+     - the ECO configuration's release run is the one inside that
+       ``make signoff``: SIGNOFF FAIL on ``mutants`` alone
 
 Release 1.0.1
 -------------
@@ -121,27 +123,30 @@ database (``flow/eco_fault.tcl``).
    * - ECO figure
      - value
    * - cells added, removed, moved, resized
-     - 450, 306, 0, 0 (goal: at most 686 added, twice the 343 cells by
+     - 449, 306, 0, 0 (goal: at most 686 added, twice the 343 cells by
        which the patched synthesis exceeds the released one)
    * - new registers
      - 17, on the nearest leaf of their own clock tree and in the nearest
        scan chain
    * - nets rerouted
-     - 1,009 by the stage, 1,458 by the frozen check (the difference is
-       traced in ``runs/rel11_r1.rst``)
+     - 1,008 by the stage, 1,437 by the frozen check. The difference was
+       traced on the earlier ECO layout (``runs/rel11_r1.rst``: removed
+       nets, nets that lost loads, and neighbours that detailed routing
+       changed), not again on this one
    * - router violations
      - 0
    * - time
-     - the stage 51 s, ``make eco`` 5.5 minutes (synthesis, cone search,
-       stage and GDS)
+     - the stage 35 s, ``make eco`` about 4 minutes (synthesis, cone
+       search, stage and GDS), run ``rel11_r2``
    * - final DEF
-     - sha256 e9108f87, the same in runs ``eco_r1``, ``eco_r2`` and
-       ``rel11_r1``
+     - sha256 5fa97b80, the same in runs ``eco_r3`` and ``rel11_r2``
+       (e9108f87 in ``eco_r1``, ``eco_r2`` and ``rel11_r1``, before new
+       loads of an output port were joined ahead of its buffer)
 
 ``make signoff`` rebuilds release 1.0 and then the ECO, and runs both
-sign-off configurations, the own checks on both layouts and the view and
-chip checks on both sets of views. Its run in a fresh clone of 4280d0b
-(``runs/rel11_r1.rst``) gave:
+sign-off configurations with the release bars, the own checks on both
+layouts and the view and chip checks on both sets of views. Its run in a
+fresh clone of c47c290 (``runs/rel11_r2.rst``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +154,10 @@ chip checks on both sets of views. Its run in a fresh clone of 4280d0b
    * - step
      - release 1.0
      - release 1.1 (ECO)
-   * - sign-off
-     - SIGNOFF PASS, 29 checks, 78 minutes
-     - SIGNOFF FAIL, 29 checks passed, ``mutants`` failed, 94 minutes
+   * - release run (``--release``)
+     - SIGNOFF PASS, 30 checks, ``record`` 16 of 16 within 2%, 73 minutes
+     - SIGNOFF FAIL, 30 checks passed, ``mutants`` failed on its open
+       ``tool:`` row, ``record`` 16 of 16 within 2%, 83 minutes
    * - own checks
      - ten of ten
      - ten of ten, the gate-level bench with the ``fault`` run
@@ -160,26 +166,24 @@ chip checks on both sets of views. Its run in a fresh clone of 4280d0b
      - PASS, 103 of 103 within 1.92 ps
    * - chip check
      - PASS, 1,282 M7 crossings over each instance, 30 of 30 port
-       figures
-     - FAIL: two M5 spacing violations at the ``apb_pready`` pin, one on
-       each instance; crossings, supply and the 30 port figures pass
+       figures (largest difference 3.43 ps)
+     - PASS, 1,282 M7 crossings over each instance, 30 of 30 port
+       figures (largest difference 4.20 ps)
 
 The ECO's mutants group catches 25 of 30 in the draw over all modules,
 against a bar of 26. The new survivor, mutant 3, lies in ``u_qr``, which
-the patch does not touch. The same command proves it equivalent in the
-release's run and leaves it undecided on the ECO's RTL, twice. By the RTL
-no input can show it, so no test can catch it. The item is open in
-``signoff/pending`` as a fault of the command. ``make eco-qr-parity``
-stands in for it: a checker bound into the QR array finds rotation cell 0
-never valid with an odd column in any of the 11 bench runs of the patched
-RTL, and fails on a copy whose slots step by one. The chip check of the ECO's views also fails, at the
-``apb_pready`` pin, where the ECO routed a branch of the port net to two
-new loads from the pin itself (Deneb-DPD integration notes, Release 1.1).
-Commit 527d32b joins such loads ahead of the port's buffer, and the chip
-check then routes the ECO's views with 0 violations (run ``eco_r3``), but
-that layout has no sign-off run yet. Release 1.1 is not released. Every other figure of release
-1.0 holds on the ECO layout, with the hold of a scan port path 0.5 ps
-lower (+9.3 ps) because its reference register moved.
+the patch does not touch. The same call proves it equivalent in release
+1.0's run and leaves it undecided on the ECO's RTL, as in ``rel11_r1`` and a
+repeat of the group alone. By the RTL no input can show it, so no test can
+catch it. The item is open in ``signoff/pending`` as a fault of the
+command, so release 1.1 is not signed off. ``make eco-qr-parity`` stands
+in for it: a checker bound into the QR array finds rotation cell 0 never
+valid with an odd column in any of the 11 bench runs of the patched RTL,
+and fails on a copy whose slots step by one. The chip check miss of
+``rel11_r1`` at the ``apb_pready`` pin is closed by commit 527d32b, which
+joins new loads of an output port ahead of the port's buffer. Every other
+figure of release 1.0 holds on the ECO layout, with the worst hold 0.6 ps
+lower (+9.3 ps), at the scan input of a new register.
 
 Delivered
 ---------
@@ -208,6 +212,9 @@ notes) say how each view is read.
    * - feedback pin order
      - ``fb_pin_order.txt``, ``fb_pin_table.rst``
 
+``make eco-views`` builds the same views of the release 1.1 layout, under
+the same names, in ``build/eco/views``.
+
 The lane table (``doc/lane_table.rst``), the layout picture
 (``doc/layout.png``) and the sign-off figures (``runs/signoff.csv``) are
 those of ``final_r5``, which ``final_r6`` reproduced.
@@ -215,15 +222,19 @@ those of ``final_r5``, which ``final_r6`` reproduced.
 What is open
 ------------
 
-No sign-off row and no release bar is open. These points stay open and are
-listed in the README and the integration notes:
+Release 1.0.1 has no open sign-off row, and its release bars were met
+again in run ``rel11_r2``. Release 1.1 has one: ``deneb_dpd_eco:mutants``,
+a ``tool:`` row for the mutant that the command leaves undecided on the
+patched RTL, with ``make eco-qr-parity`` standing in, so release 1.1 is
+not signed off. These points stay open for both releases and are listed in
+the README and the integration notes:
 
 - six mutants survive the bench, with reasons read from the RTL and not
   proved (``tb/README.rst``)
 - the two-state simulator fault of ``runs/gatesim_trace.rst`` did not show
   on this layout, but it depends on the whole model and can come back with
   a change of the bench or the netlist
-- DRC leaves 64,704 markers in 16 rules that sign-off does not judge. The
+- DRC leaves 64,704 markers (64,790 on the ECO layout) in 16 rules that sign-off does not judge. The
   V6.M7.AUX.2 and V2.M3.AUX.2 markers lie in the grid's via stacks
   (``runs/drc_markers.rst``). The grid change that clears V6 costs VDD
   margin, and none was applied to the released layout
