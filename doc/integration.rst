@@ -803,7 +803,11 @@ and the new registers moved that mean, so the hand-off SDC of the ECO names
 other reference pins for clk_core and pclk. The worst APB input path ends
 at the same read data register and is 115 ps slower through the patched
 read multiplexer. The pclk minimum period of the model, its slowest
-register path inside the block, grew by 222 ps; that path was not traced.
+register path inside the block, grew by 222 ps. OpenSTA on the SS views
+of run ``rel11_r2`` finds that path from ``u_apb.pready_q`` into the read
+data register ``u_apb.prdata_q[13]`` (8,924.1 ps of slack), where release
+1.0's runs from ``u_apb.apb_state_q[1]`` into ``u_apb.prdata_q[9]``
+(9,146.1 ps).
 The
 other clocks' reference pins, the insertion of every other clock, the lane
 windows, the pin capacitances and the transition limits of the models are

@@ -227,6 +227,12 @@ that of the view check's OpenROAD sessions to the 0.01 ps: functional SS
 3,926.67 ps (pclk); functional FF 9.28, 10.67, 11.23 and 10.38 ps; shift
 SS 2,334.79 ps (scan_clk) and 7,220.72 ps (asynchronous); shift FF 9.28
 and 451.73 ps. Port groups and reference pin arrivals were not compared.
+A second scratch session timed the worst pclk register-to-register path at
+SS in both sets of views, the path that sets the model's pclk minimum
+period: ``u_apb.apb_state_q[1]`` to ``u_apb.prdata_q[9]`` with 9,146.1 ps
+of slack in release 1.0, and ``u_apb.pready_q`` to ``u_apb.prdata_q[13]``
+with 8,924.1 ps in release 1.1, 222 ps less, as the models' minimum
+periods differ.
 
 Not checked
 -----------
