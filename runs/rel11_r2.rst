@@ -245,5 +245,7 @@ Not checked
   this build; its figures stand from ``eco_r3``.
 - ``make ci`` ran in a fresh clone of c47c290 from ``env -i`` with an empty
   ``HOME`` and passed 4 of 4 in 985 s, with ``CPUS=8-14 THREADS=7`` on its
-  command line, because the sign-off run held cores 0 to 7. It was not the
-  exact command of ``.ci/run``.
+  command line, because the sign-off run held cores 0 to 7. After the run,
+  ``.ci/run`` itself, unchanged, passed 4 of 4 in a fresh clone of c9635a0
+  (the documents of this run added) from ``env -i`` with an empty ``HOME``,
+  in 1,168 s.
