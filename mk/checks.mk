@@ -10,7 +10,7 @@ CHECKS_PIN = taskset -c $(CHECKS_CPUS)
 CHECKS ?= $(BUILD)/checks
 FINAL_DEF ?= $(BUILD)/final/$(TOP).def
 FINAL_NETLIST ?= $(BUILD)/final/$(TOP).v
-FLOORPLAN_DEF = $(BUILD)/floorplan/$(TOP).def
+START_DEF = $(BUILD)/pdn/$(TOP).def
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 # A SPEF written by sign-off for this layout can stand in for extraction.
 SPEF ?=
@@ -76,7 +76,7 @@ $(CHECKS)/vt_share.result:
 $(CHECKS)/outline.result:
 	@mkdir -p $(@D)
 	@rm -f $@
-	-$(PYTHON) scripts/outline_check.py --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF) --result $@
+	-$(PYTHON) scripts/outline_check.py --start $(START_DEF) --final $(FINAL_DEF) --result $@
 
 $(CHECKS)/m7_reserve.result:
 	@mkdir -p $(@D)

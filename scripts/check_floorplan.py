@@ -89,7 +89,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--def", dest="def_file", required=True, help="placed and stitched DEF")
-    parser.add_argument("--floorplan", help="floorplan DEF (default BUILD/floorplan/deneb_dpd.def)")
+    parser.add_argument("--start", help="DEF that placement starts from (default BUILD/pdn/deneb_dpd.def)")
     args = parser.parse_args()
 
     faults = []
@@ -104,14 +104,15 @@ def main():
     halo_y = float(setting("halo_y"))
 
     # UTILIZATION AND OUTLINE
-    floorplan = read_def(args.floorplan or os.path.join(args.build, "floorplan", "deneb_dpd.def"))
-    x0, y0, x1, y1 = floorplan["core"]
+    # Measured on the scan netlist that placement starts from, taps left out.
+    start = read_def(args.start or os.path.join(args.build, "pdn", "deneb_dpd.def"))
+    x0, y0, x1, y1 = start["core"]
     core_area = (x1 - x0) * (y1 - y0)
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"]
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in start["components"]
                if not c["master"].startswith("TAPCELL"))
     utilization = used / core_area
     aspect = (x1 - x0) / (y1 - y0)
-    print("floorplan: core %.2f x %.2f um, utilization %.3f, aspect %.3f" % (x1 - x0, y1 - y0, utilization, aspect))
+    print("start: core %.2f x %.2f um, utilization %.3f, aspect %.3f" % (x1 - x0, y1 - y0, utilization, aspect))
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         faults.append("utilization %.3f outside %s" % (utilization, UTILIZATION))
     if not ASPECT[0] <= aspect <= ASPECT[1]:

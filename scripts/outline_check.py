@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the floorplan to its starting utilization and the final die to its outline."""
+"""Hold the netlist that placement starts from to its starting utilization and the final die to its outline."""
 import argparse
 import os
 import re
@@ -85,7 +85,7 @@ def read_def(path, sizes, sites):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
+    parser.add_argument("--start", required=True, help="DEF that placement starts from, after the scan swap")
     parser.add_argument("--final", required=True, help="final DEF")
     parser.add_argument("--result", required=True)
     args = parser.parse_args()
@@ -99,7 +99,7 @@ def main():
 
     try:
         sizes, sites = lef_sizes()
-        start = read_def(args.floorplan, sizes, sites)
+        start = read_def(args.start, sizes, sites)
         final = read_def(args.final, sizes, sites)
     except Unreadable as error:
         finish("FAIL", "cannot measure: %s" % error)
@@ -107,11 +107,12 @@ def main():
         finish("FAIL", "cannot measure: unparsed DEF (%s)" % error)
 
     # UTILIZATION
-    # Taps are added by the floorplan stage itself and are not counted.
+    # Scan flops count at their own size, since the swap comes before
+    # placement. Taps are not counted.
     core = start["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (start["cells"] + start["macros"]) / core_area
-    print("floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" %
+    print("start: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" %
           (start["cells"], start["macros"], core[2] - core[0], core[3] - core[1], 100 * utilization))
 
     # OUTLINE
@@ -127,8 +128,8 @@ def main():
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         misses.append("aspect %.3f outside %.2f to %.2f" % (aspect, ASPECT[0], ASPECT[1]))
     if start["die"] != final["die"]:
-        misses.append("die moved after the floorplan")
-    summary = "utilization %.1f%% at the floorplan, die %.2f x %.2f um (%.3f:1)" % (100 * utilization, width, height, aspect)
+        misses.append("die moved after the start of placement")
+    summary = "utilization %.1f%% at the start of placement, die %.2f x %.2f um (%.3f:1)" % (100 * utilization, width, height, aspect)
     if misses:
         finish("FAIL", "; ".join(misses))
     finish("PASS", summary)

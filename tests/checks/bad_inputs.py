@@ -57,7 +57,7 @@ def outline(args):
                     (row, 500 + 270 * row, "FS" if row % 2 == 0 else "N"))
     text = (HEADER + "DIEAREA ( 0 0 ) ( 31500 21000 ) ;\n" + "\n".join(rows) + "\n" +
             components(["DFFHQNx1_ASAP7_75t_L"] * 1235) + "END DESIGN\n")
-    write(os.path.join(args.out, "floorplan.def"), text)
+    write(os.path.join(args.out, "start.def"), text)
     write(os.path.join(args.out, "final.def"), text)
 
 

@@ -113,7 +113,7 @@ for check in $CHECKS; do
     outline)
         dir=$(fresh outline)
         $PIN python3 tests/checks/bad_inputs.py outline --out "$dir" > "$dir/check.log" 2>&1
-        $PIN python3 scripts/outline_check.py --floorplan "$dir/floorplan.def" --final "$dir/final.def" \
+        $PIN python3 scripts/outline_check.py --start "$dir/start.def" --final "$dir/final.def" \
             --result "$dir/outline.result" >> "$dir/check.log" 2>&1
         verdict outline $? "$(first_line "$dir/outline.result")" "$dir/outline.result" \
             "FAIL utilization 60.1% outside 51% to 53%" ";"
@@ -216,7 +216,7 @@ for check in $CHECKS; do
             "nets (0.0%) and 0 of"
         ;;
     check_floorplan)
-        # The check reads the floorplan DEF, the chain list and the flow's
+        # The check reads the starting DEF, the chain list and the flow's
         # settings of the real build, and the stitched DEF from the copy.
         dir=$(fresh check_floorplan)
         $PIN python3 tests/checks/bad_inputs.py floorplan --source "$BUILD/scan_stitch/deneb_dpd.def" \
