@@ -43,6 +43,17 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set tap_master TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
 
+# SCAN TWINS
+# Every rising-edge flop without a reset becomes SDFH and every falling-edge
+# one SDFL, of the same drive and threshold. Flops with an asynchronous clear
+# have no twin.
+proc scan_twin {master} {
+    if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|SL)$} $master -> edge drive vt]} {
+        return SDF${edge}x${drive}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
 # FLOORPLAN
 set target_utilization 0.52
 set aspect_ratio 1.5

@@ -13,6 +13,8 @@ if {[string trim $setup_report] ne ""} {
 }
 
 # CORE SIZE
+# The core is sized for the netlist that placement starts from, so each flop
+# counts at the size of its scan twin. Taps are not counted.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -20,6 +22,11 @@ set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+        if {$master eq "NULL"} { error "no master $twin" }
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -43,7 +50,7 @@ set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $si
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+puts [format "cells with scan %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \

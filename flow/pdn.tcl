@@ -157,6 +157,75 @@ foreach net {VDD VSS} {
 }
 close $sources
 
+# PINS CLEAR OF WIDE STRAPS
+# A south or north pin within 0.3 um of a wide M5 strap leaves the router no
+# legal way out of the pin, since the strap's spacing rule grows with its
+# width. Such a pin moves along its edge one M5 track at a time, east and
+# west by turns, to the nearest place clear of every wide strap that keeps a
+# free track to each other pin.
+set m5 [[ord::get_db_tech] findLayer M5]
+set clearance [expr {round(0.3 * $dbu)}]
+set wide_straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $m5} continue
+            if {[$sbox xMax] - [$sbox xMin] > round(0.2 * $dbu)} {
+                lappend wide_straps [list [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+set edge_pins [dict create]
+foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box getTechLayer] eq $m5} {
+                dict set edge_pins [$bterm getName] [list [$box xMin] [$box xMax] [$box yMin]]
+            }
+        }
+    }
+}
+proc near_strap {low high} {
+    global wide_straps clearance
+    foreach strap $wide_straps {
+        if {[lindex $strap 0] < $high + $clearance && $low - $clearance < [lindex $strap 1]} { return 1 }
+    }
+    return 0
+}
+proc blocked {low high skip} {
+    global edge_pins m5_step
+    if {[near_strap $low $high]} { return 1 }
+    dict for {name span} $edge_pins {
+        if {$name eq $skip} continue
+        if {[lindex $span 0] < $high + $m5_step && $low - $m5_step < [lindex $span 1]} { return 1 }
+    }
+    return 0
+}
+set grid [$block findTrackGrid $m5]
+set m5_step [lindex [$grid getGridPatternX 0] 2]
+set die_top [[$block getDieArea] yMax]
+foreach name [dict keys $edge_pins] {
+    lassign [dict get $edge_pins $name] low high bottom
+    if {![near_strap $low $high]} continue
+    set y [expr {$bottom == 0 ? 0 : $die_top}]
+    set moved ""
+    for {set try 1} {$try <= 40 && $moved eq ""} {incr try} {
+        foreach sign {1 -1} {
+            set shift [expr {$sign * $try * $m5_step}]
+            if {![blocked [expr {$low + $shift}] [expr {$high + $shift}] $name]} {
+                set moved $shift
+                break
+            }
+        }
+    }
+    if {$moved eq ""} { error "$name: no place clear of the wide M5 straps" }
+    place_pin -pin_name $name -layer M5 -force_to_die_boundary \
+        -location [list [expr {(($low + $high) / 2 + $moved) / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict set edge_pins $name [list [expr {$low + $moved}] [expr {$high + $moved}] $bottom]
+    puts [format "pin %s moved %.3f um clear of the wide M5 straps" $name [expr {$moved / double($dbu)}]]
+}
+
 # CHECKS
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -4,9 +4,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # SWAP
-# Every rising-edge flop without a reset becomes SDFH and every falling-edge
-# one SDFL, of the same drive and threshold. Flops with an asynchronous clear
-# (the first two stages of the reset synchronizers) have no scan twin and stay.
+# The flops with an asynchronous clear (the first two stages of the reset
+# synchronizers) have no scan twin and stay.
 set scan_enable [[$block findBTerm scan_en] getNet]
 # The twin has two more pins, so the flop is rebuilt under its own name with
 # its nets and fence group.
@@ -40,11 +39,12 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|SL)$} $name -> edge drive vt]} {
+    set twin_name [scan_twin $name]
+    if {$twin_name eq ""} {
         if {[regexp {^DFF} $name]} { lappend kept [$inst getName] }
         continue
     }
-    set twin [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    set twin [$db findMaster $twin_name]
     if {$twin eq "NULL"} { error "no scan twin for $name" }
     replace_flop $inst $twin $scan_enable
     incr swapped
