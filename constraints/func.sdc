@@ -19,9 +19,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
 
 # MODE
-# Scan muxes pass functional data.
+# Scan muxes pass functional data and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# SRAM enables are live and the clock gates follow their enables.
+# SRAM enables are live.
 set_case_analysis 0 [get_ports scan_mode]
 
 # PORT DRIVERS AND LOADS
