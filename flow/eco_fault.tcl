@@ -99,10 +99,11 @@ set new_flops {}
 foreach item $eco_flops {
     lassign $item name master_name connections siblings
     set name [string map {[ \\[ ] \\]} $name]
-    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|SL)$} $master_name -> edge drive vt]} {
+    set twin [scan_twin $master_name]
+    if {$twin eq ""} {
         error "$name is a $master_name, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
     foreach {pin reference} $connections {
         [$inst findITerm $pin] connect [net_of $reference]
     }
@@ -447,9 +448,10 @@ write_verilog $out_dir/$top.v
 set removed 0
 set resized 0
 set moved 0
+set removed_names {}
 dict for {name state} $start_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} { incr removed; continue }
+    if {$inst eq "NULL"} { incr removed; lappend removed_names $name; continue }
     lassign $state master_name x y
     if {[[$inst getMaster] getName] ne $master_name} { incr resized }
     if {[$inst getLocation] ne [list $x $y]} { incr moved }
@@ -460,6 +462,13 @@ foreach inst [$block getInsts] {
     if {[is_filler [$inst getMaster]]} { incr fillers_now; continue }
     if {![dict exists $start_cells [$inst getName]]} { incr added }
 }
+# The frozen check of sign-off lists the removed cells and the new
+# registers as exceptions.
+set except_file [open $out_dir/frozen_except.txt w]
+foreach name [lsort $removed_names] { puts $except_file "removed $name" }
+foreach item $new_flops { puts $except_file "register [[lindex $item 0] getName]" }
+close $except_file
+
 set fillers_kept 0
 dict for {name state} $start_fillers {
     set inst [$block findInst $name]

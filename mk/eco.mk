@@ -67,6 +67,14 @@ eco-gds: $(ECO_DIR)/final/$(TOP).gds
 eco: eco-gds
 eco-fault: eco
 
+# FROZEN EXCEPTIONS
+# The ECO configuration lists the stage's removed cells and new registers as
+# exceptions of its frozen check. After a new released layout this rewrites
+# the list, and the configuration is committed.
+eco-except: $(ECO_DIR)/final/$(TOP).odb
+	$(PYTHON) scripts/eco_except.py --list $(ECO_DIR)/final/frozen_except.txt --config signoff/$(TOP)_eco.toml
+.PHONY: eco-except
+
 # TIMING BY MODE
 # Each mode's own constraints on the ECO layout, with the stage's extraction.
 eco-timing: $(ECO_DIR)/final/$(TOP).odb
