@@ -116,13 +116,28 @@ APB transfers
 
 APB3 with wait states. ``apb_pready`` is low in the setup phase and while the
 APB logic is in reset. An access is accepted only once presetn's internal
-reset has released (four pclk edges after presetn rises); a setup phase that
-falls before then is held and completes after the release. Registers in the
-pclk domain complete in the first access cycle. Accesses that need clk_core
-(marked "core" below) take 6 to 12 pclk cycles and end with
-``apb_pslverr`` high, with no effect, if clk_core is in reset. An access to an
-address that maps nothing reads zero and ends with ``apb_pslverr`` high; a
-write to a read-only register is ignored and ends with ``apb_pslverr`` high.
+reset has released (four pclk edges after presetn rises). A setup phase that
+falls before then is held and completes after the release.
+
+These accesses complete in the first access cycle:
+
+- an access to a register in the pclk domain
+- a read of CTRL, which reads 0 with ``apb_pslverr`` low
+- a write to a read-only register, which is ignored
+- an access to an address that maps nothing, which reads zero and ignores a
+  write
+- a core access while clk_core is in reset, as seen in pclk, which has no
+  effect
+
+The last three end with ``apb_pslverr`` high. An address whose bits [1:0] are
+not 0 maps nothing.
+
+Accesses that need clk_core (marked "core" below) take 6 to 12 pclk cycles,
+setup phase included. Right after configuration writes they take up to 17 at
+the rated clocks, because of the ordering given with the configuration
+registers below (five back-to-back SETTLE writes and then a FLAGS read take
+17). A core access that is still waiting when pclk sees clk_core enter reset
+ends at once, with ``apb_pslverr`` high.
 
 Registers
 ---------
@@ -154,13 +169,15 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
      - 0
      - [0] busy, [1] in_step, [2] delay_valid, [3] write_pending,
        [7:4] phase (0 idle, 1 wait_swap, 2 settle, 3 search, 4 capture,
-       5 fold, 6 solve, 7 write), [23:8] iterations done since start
+       5 fold, 6 solve, 7 write), [23:8] iterations ended since start,
+       with or without a write (each counts toward ITERATIONS)
    * - 0x00C
      - IRQ_STATUS
      - RW1C
      - 0
      - [0] done (an iteration ended, with or without a write),
-       [1] abandoned (an iteration ended without a write),
+       [1] abandoned (an iteration ended without a complete write and
+       swap),
        [2] fault (an enabled FLAGS bit became set, release 1.1)
    * - 0x010
      - IRQ_ENABLE
@@ -178,8 +195,8 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
      - LAMBDA
      - RW
      - 0000_0400
-     - [15:0] sqrt(lambda), unsigned Q1.15; a write below 64 is clamped to 64
-       and sets FLAGS.lambda_clamped
+     - [15:0] sqrt(lambda), unsigned Q1.15; a write whose [15:0] is below 64
+       is clamped to 64 and sets FLAGS.lambda_clamped
    * - 0x01C
      - MU
      - RW
@@ -230,14 +247,17 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
      - RO, core
      - 0
      - [23:0] core cycles from the first data row entering the array to the
-       last data row leaving it, in the last fold
+       last data row leaving it. It counts during a fold and holds its
+       total until the next fold starts. The total depends on ROWS and
+       ROT_CELLS alone (115,086 at ROWS = 512 with two cells).
    * - 0x050
      - FLAGS
      - RW1C, core
      - 0
      - sticky: [0] lambda_clamped, [1] rows_clamped, [2] zero_diag_0,
        [3] zero_diag_1, [4] capture_abandoned, [5] ref_gap, [6] align_range,
-       [7] stream_fault, [8] write_abandoned, [9] store_busy,
+       [7] stream_fault (a feedback or reference word arrived with its
+       fault bit, in any phase), [8] write_abandoned, [9] store_busy,
        [10] resid_busy, [11] start_refused
    * - 0x054
      - FAULT_ENABLE
@@ -253,8 +273,9 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
    * - 0x064
      - RESID_DATA
      - RO, core
-     - 0
-     - residual at RESID_ADDR, ``{e_i[17:2], e_q[17:2]}``
+     - undefined
+     - residual at RESID_ADDR, ``{e_i[17:2], e_q[17:2]}``; an entry that no
+       fold has written reads an undefined value
    * - 0x100 to 0x14C
      - COEF0[0..19]
      - RW, core
@@ -268,9 +289,9 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
 
 Configuration registers (ROWS to OPTIONS) are held in pclk and copied to
 clk_core staging registers after each write and after each end of
-rst_core_n. A CTRL write is not passed to clk_core until every earlier
-configuration write has arrived there. The clk_core shadows load from the
-staging registers only when an iteration starts, so a write during an
+rst_core_n. No core access, CTRL included, is passed to clk_core until every
+earlier configuration write has arrived there. The clk_core shadows load from
+the staging registers only when an iteration starts, so a write during an
 iteration takes effect at the next one. presetn alone returns the pclk copies
 to their reset values, but leaves the staging registers, the shadows and a
 running iteration untouched; the copies are not sent again until the next
@@ -324,7 +345,10 @@ Where requests meet
    * - CTRL with several command bits set
      - store_in_step and store_write act first; start and stop follow two
        clk_core cycles later, so a write of 0x9 starts on a store that it
-       has just marked in step
+       has just marked in step. A write of 0x5, or a start right after
+       store_write, is refused (FLAGS.start_refused) if the store was out of
+       step, and otherwise waits for the store write's swap. A write of 0x3
+       runs ITERATIONS iterations, because its stop finds the block idle.
    * - CTRL.stop
      - the running iteration finishes (write and swap included) and no
        further iteration starts; ignored when idle
@@ -334,7 +358,7 @@ Where requests meet
      - ignored, ``apb_pslverr`` high, sets FLAGS.store_busy
    * - COEF write while idle
      - writes the current set; the store stays out of step until
-       CTRL.store_in_step or CTRL.store_write
+       CTRL.store_in_step, or until the swap of CTRL.store_write is confirmed
    * - COEF read
      - the current set, at any time; a swap that is confirmed in the same
        cycle is seen by the next read

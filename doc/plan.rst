@@ -202,7 +202,11 @@ Clocks
      - shift mode only, on all four clock ports
 
 All four functional clocks are asynchronous to each other. Every clock runs
-while any reset is asserted.
+while any reset is asserted. fb_clk and clk_tx must run without a stop and
+from one reference, so that one feedback word arrives for every two reference
+words, which the arrival counts assume. After a stop of either, its stream's
+reset (fb_rst_n or tx_rst_n) must be asserted for at least its minimum length
+before the next iteration.
 
 Resets
 ------
@@ -273,11 +277,16 @@ What a partner sees:
   software loads the store or commands a full write.
 - fb_rst_n or tx_rst_n alone: a running search or capture is abandoned and
   flagged (``FLAGS.capture_abandoned``), and the next iteration searches again
-  even if ``CTRL.reuse_delay`` is set.
+  even if ``OPTIONS.reuse_delay`` is set.
 - tx_rst_n alone during a coefficient write: the write is abandoned and
   flagged (``FLAGS.write_abandoned``), no swap is sent, and the store is marked
   out of step whatever state the write had reached, because the core can't tell
   whether the swap left the port.
+- tx_rst_n alone in the settle, fold or solve phase: the iteration runs on,
+  searching again if its capture is still to come, and the confirmed swap of
+  its write brings the store back in step. Its step is taken against the
+  store's current set, so the actuator must keep its coefficient banks through
+  tx_rst_n.
 - presetn alone: apb_pready is low while the APB logic is in reset, and an
   access whose phases straddle the release completes after it.
 
@@ -471,7 +480,7 @@ section below.
 Damping rows. After the data rows, each band folds 20 damping rows. Damping
 row k has the value 4 LAMBDA (18-bit, LSB 2^-17) in column k and zero
 elsewhere, column 20 included. LAMBDA is sqrt(lambda) in unsigned Q1.15; its
-least value is 64, and a lower write is clamped to 64 and flagged.
+least value is 64 (the interface document gives the clamp).
 
 Back-substitution. For each band and k from 19 down to 0, with d complex,
 32-bit i and q, LSB 2^-24:
@@ -505,7 +514,7 @@ the pointers meet at zero. A write or store_write command while that side is
 still in reset is refused and raises ``FLAGS.write_abandoned``. The solver
 ignores a start while a write is pending, and the store ignores register
 writes while the solver runs. A COEF write marks the store out of step.
-Terms 20 to 31 of each band in the COEF window read 0 and ignore writes.
+Terms 20 to 31 of each band (0x150 to 0x17C, 0x1D0 to 0x1FC) map nothing.
 
 After rst_core_n the current set is the identity (term 0 of each band is
 1.0, that is 16384 + 0j, and the rest 0) and the store is out of step with the
@@ -513,7 +522,8 @@ actuator. It is also marked out of step by every tx_rst_n and by an abandoned
 write. No iteration starts while it is out of step. Software brings it back in
 step either by writing all 40 coefficients over APB and then
 ``CTRL.store_in_step``, or by ``CTRL.store_write``, which writes the current
-set to the actuator with a swap.
+set to the actuator with a swap and brings the store in step when that swap
+is confirmed.
 
 Iteration
 ---------
@@ -525,7 +535,7 @@ The sequencer runs an iteration as:
 2. Load the clk_core shadows of the control registers.
 3. Wait SETTLE core cycles, so that the amplifier output of the new
    coefficients has reached the feedback.
-4. Delay search, unless CTRL.reuse_delay is set and the delay is valid.
+4. Delay search, unless OPTIONS.reuse_delay is set and the delay is valid.
 5. Window capture.
 6. Fold ROWS data rows of each band, the bands interleaved, then 20 damping
    rows of each band.
@@ -533,9 +543,13 @@ The sequencer runs an iteration as:
 8. Coefficient write and swap.
 9. Status snapshot to the APB side and the done interrupt.
 
-A start runs ITERATIONS iterations back to back (0 runs until CTRL.stop). The
+A start runs ITERATIONS iterations back to back (0 runs until CTRL.stop). A
+run ends, with no further event, when the store is out of step at step 1. The
 shadows load only in step 2, so a register write during an iteration takes
 effect at the next one.
+
+An iteration waits in its search or capture until the feedback stream runs.
+CTRL.stop does not end it, but fb_rst_n or tx_rst_n abandons it.
 
 QR array
 --------
@@ -575,11 +589,12 @@ alone, fed from bumps every 50 um. The derivation, the macro positions and the
 grid are in the floorplan document (``doc/floorplan.rst``).
 
 clk_core enters on the south edge and drives one balanced tree to every flop,
-clock gate and SRAM clock pin. The 16 feedback capture flops stay on the
-fb_clk pin's own net, with no buffer, and their lane data reach them
-unbuffered too, so clock and data see matching wires. The rest of the
-feedback domain hangs on one buffer with a tree of its own. clk_tx and pclk
-have small trees near their edges.
+clock gate and SRAM clock pin. The 16 feedback capture flops are driven by one
+strong buffer (BUFx12f) placed beside them, and each lane reaches its two
+flops through one small port buffer (BUFx2), so clock and data each pass one
+cell from the pin. The rest of the feedback domain is driven by a second
+buffer with a tree of its own. clk_tx and pclk have small trees near their
+edges.
 
 RTL freeze
 ----------
