@@ -88,5 +88,7 @@ foreach net_name {VDD VSS} {
 
 # ABSTRACT
 # Shapes are grown until neighbours merge rather than blocking each layer in
-# use, since a blocked M7 would close the reserved stripes again.
-write_abstract_lef -bloat_factor 10 $views/$top.lef
+# use, since a blocked M7 would close the reserved stripes again. A growth of
+# ten left the chip's router no legal way into the pin apb_prdata[15], whose
+# own M5 wire grew over its access, so the growth is four.
+write_abstract_lef -bloat_factor 4 $views/$top.lef
