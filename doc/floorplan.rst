@@ -6,32 +6,39 @@ capture and residual RAMs in a band behind the west edge, where the feedback
 and reference data arrive, and the four R RAMs around the QR array in the
 east. All sizes below are computed by ``flow/floorplan.tcl`` and
 ``flow/pdn.tcl`` from the synthesized netlist, so they follow the netlist
-until the outline is frozen. The figures quoted are those of the netlist of run
-``place_r2`` (``ROT_CELLS`` = 2, 92,477 cells).
+until the outline is frozen. The figures quoted are those of run ``outline_r1``
+(``ROT_CELLS`` = 2).
 
 Size
 ----
 
-The core is sized from the synthesized area at a starting utilization of 52%,
-counting standard cells and macros over the core, and a width of 1.5 times
-the height.
+The core is sized for a starting utilization of 52%, counting over the core
+the standard cells and macros of the netlist that placement starts from, and
+a width of 1.5 times the height. Synthesis leaves the scan flops out, and the
+scan swap stage replaces each flop by its scan twin (SDFH or SDFL, 0.27 um
+wider) before placement, so the floorplan counts each flop at its twin's
+size. Tap cells are not counted. The outline check and the floorplan check
+measure the same figure on the DEF that placement starts from.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - standard cells (synthesis, before scan)
-     - 13,878 um2
+   * - standard cells, each flop at its scan twin's size (13,878 um2 from
+       synthesis and 1,378 um2 for 18,906 scan flops)
+     - 15,257 um2
    * - macros (3 x 16.72 x 84.0, 2 x 16.72 x 42.0, 4 x 8.36 x 33.6)
      - 6,742 um2
    * - core area, (cells + macros) / 0.52
-     - 39,652 um2
+     - 42,304 um2
    * - core, width sqrt(1.5 A) on the 0.054 um site grid, height on the
        0.27 um rows
-     - 243.92 x 162.81 um
+     - 251.91 x 167.94 um (52.0% start)
    * - die, core plus 1.08 um (four rows) on each side
-     - 246.08 x 164.97 um
+     - 254.07 x 170.10 um (43,217 um2)
+
+The 6,359 tap cells take 185 um2 more, 52.4% of the core with them.
 
 The height is under the 168 um of a north and a south column stacked, so
 north and south macros overlap in y. They never share an x range, so no
@@ -56,7 +63,7 @@ lower-left corners in die coordinates.
      - orientation
      - placed
    * - ``u_ref_ram_0``
-     - 21.06, 79.68
+     - 21.06, 84.82
      - MY
      - column 1, hanging from the north edge
    * - ``u_fb_ram_1``
@@ -64,11 +71,11 @@ lower-left corners in die coordinates.
      - MY
      - column 2, on the south edge
    * - ``u_fb_ram_0``
-     - 46.06, 48.60
+     - 46.06, 48.62
      - MY
      - column 2, 5.4 um above FB1
    * - ``u_ref_ram_1``
-     - 71.06, 79.68
+     - 71.06, 84.82
      - MY
      - column 3, north edge
    * - ``u_resid_ram``
@@ -76,11 +83,11 @@ lower-left corners in die coordinates.
      - MY
      - column 4, south edge
    * - ``u_r_ram_0``, ``u_r_ram_1``
-     - 120.96, 82.37 and 48.34
+     - 120.96, 85.06 and 50.78
      - MY
      - west side of the QR cluster, pins facing east into ``u_rotate_0``
    * - ``u_r_ram_2``, ``u_r_ram_3``
-     - 236.57, 82.37 and 48.34
+     - 244.35, 85.06 and 50.78
      - R0
      - east edge, pins facing west into ``u_rotate_1``
 
@@ -103,7 +110,7 @@ at its middle, and the 16 capture flops are held in an exclusive fence
 
 QR cluster. The R RAMs of each internal cell are stacked at the core's
 vertical centre and face their cell, so the 64-bit read and write buses of
-each RAM reach logic within the 2 um halo. The 107 um between the two
+each RAM reach logic within the 2 um halo. The 115 um between the two
 columns hold ``u_rotate_0``, ``u_boundary`` and ``u_rotate_1``, which keeps
 the rotation loop (R-RAM read, boundary, broadcast, internal cell) inside the
 cluster. ``clk_core`` enters on the south edge under the cluster's centre.
@@ -153,6 +160,13 @@ Pins
      - ``clk_core``, ``rst_core_n``
      - at the centre of the QR cluster
 
+The power grid stage then moves any south or north pin that lies within
+0.3 um of a 408 nm M5 strap along its edge, a track at a time, to the
+nearest place clear of the strap and one track from the next pin. The
+router cannot leave such a pin without breaking the wide strap's spacing.
+In run ``outline_r1`` it moved ``clk_tx`` by 0.58 um, ``scan_in[2]`` by
+-0.14 um, ``scan_in[4]`` by 0.14 um and ``scan_in[5]`` by 0.24 um.
+
 The feedback order is written by the floorplan stage to
 ``build/fb_pin_order.txt``. ``fb_clk`` is in the middle and the lanes stand at
 equal distances on either side of it, so each pair of lanes sees the same
@@ -164,31 +178,30 @@ length of clock branch.
    * - port (north to south)
      - y (um)
    * - ``fb_lane[6]``
-     - 90.99
+     - 93.69
    * - ``fb_lane[4]``
-     - 88.83
+     - 91.53
    * - ``fb_lane[2]``
-     - 86.67
+     - 89.37
    * - ``fb_lane[0]``
-     - 84.51
+     - 87.21
    * - ``fb_clk``
-     - 82.35
+     - 85.05
    * - ``fb_lane[1]``
-     - 80.19
+     - 82.89
    * - ``fb_lane[3]``
-     - 78.03
+     - 80.73
    * - ``fb_lane[5]``
-     - 75.87
+     - 78.57
    * - ``fb_frame``
-     - 73.71
+     - 76.41
 
 Routing layers
 --------------
 
 Signals route on M2 to M7 (pins on M1 are reached from M2). One third of the
-M7 tracks are left to the chip: vertical routing blockages 3.6 um wide every
-10.8 um across the whole core height. That is 56 of every 168 M7 tracks at the
-0.064 um pitch, 22 stripes and 32.5% of the core width. Every M5 strap of
+M7 tracks are left to the chip: vertical routing blockages 3.84 um wide every
+10.8 um across the whole die height, 23 stripes and 35.1% of the core width. Every M5 strap of
 the grid that gets a stack to M8 lies in the free 6.96 um of a stripe period,
 so the stacks stay off the stripes.
 
@@ -197,7 +210,7 @@ Power grid
 
 The chip lands a VDD bump and a VSS bump every 50 um in each direction, the
 VSS bumps offset by 25 um in both. The pattern is centred on the core: the
-first VDD bump is 9.46 um inside the core's west edge and 18.90 um inside its
+first VDD bump is 13.45 um inside the core's west edge and 21.47 um inside its
 south edge, which gives 15 VDD and 15 VSS bumps on the present core (a bump
 must fit inside the core), and leaves the outermost bumps of both rails
 equally far from the edges. The 16 um bump pads belong to the chip's top
@@ -243,9 +256,8 @@ straps the 1 um that M8's spacing rule asks for wide metal. The M6 straps lie
 halfway between the M8 straps because pdngen leaves out a stack from M5 to
 M8 wherever an M6 strap lies under the M8 strap in its way. With the M6
 pitch of 5.4 um that ``final_r3`` used, seven of the 16 VDD M8 straps had no
-stack at all. Now every crossing of an M5 and an M8 strap of one net has one:
-1,449 stacks on each net, against 896 in ``grid_r1`` and 224 on VDD and 168
-on VSS in ``final_r3``. pdngen also drops an M9 strap that stands 2 um or less
+stack at all. Now every crossing of an M5 and an M8 strap of one net has one,
+1,536 stacks on VDD and 1,488 on VSS in run ``outline_r1``. pdngen also drops an M9 strap that stands 2 um or less
 from the next, so the straps under a pad are 4 um apart. The M6 straps stay
 288 nm wide, because M6 carries signals too: 544 nm straps at this pitch
 took 13% of M6's routing resource and left 75 tracks of global-route
@@ -275,26 +287,26 @@ What was checked
 ----------------
 
 ``scripts/check_floorplan.py`` holds the placed and stitched DEF to these
-rules: utilization at the floorplan, the outline, macro orientation, grid,
-overlap and the west strip, the halos, the pin edges, the M7 share, the top
-signal layer and the scan chains. A short script over the final DEF of run
-``grid_r2`` found every V6 and V7 cut of the grid outside the M7 stripes
-(the script is not kept; sign-off's routing and DRC checks read the same
-layout). Sign-off's ``ir`` check gives no figure, because its activity
-simulation fails (README, Status). The own estimate
-(``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT, each SRAM at
-its Liberty power plus 3 mW) now takes the workload's activity: the RTL
-workload run is dumped over 2 us of the first fold, the busiest phase, and
-every register of the netlist takes its RTL bit's transition density
-(``scripts/README.rst``). On run ``final_r5``, with the 408 nm straps over
-the R RAMs, that gives 180.8 mW, about 4.5 W/mm2 against the plan's 1.8,
-and 2.63% on VDD and 2.24% on VSS. The grid of ``final_r4``, with 120 nm
-straps there, gave 3.04% and 2.30% at the same activity, a miss of the 3%
-limit. With the vectorless activity of the earlier runs (125.7 mW) the grid
-of ``grid_r2`` gave 2.56% and 1.46%, against 5.57% and 3.26% in ``grid_r1``
-and 15.9% and 35.4% on the grid of ``final_r3``. The worst VDD node of
-``final_r4`` lay on the supply pins of the two east R RAMs, in the strip
-past the last VDD bump column (``runs/grid_r3.rst``). Most of the
-workload's extra power is in the rotation cells' multipliers, where the
-analysis propagates register densities through the logic. The estimate's
-model has not been checked against another solver.
+rules: utilization of the DEF that placement starts from, the outline,
+macro orientation, grid, overlap and the west strip, the halos, the pin
+edges, the M7 share, the top signal layer and the scan chains. A short
+script over the final DEF of run ``grid_r2`` found every V6 and V7 cut of
+the grid outside the M7 stripes (the script is not kept; sign-off's routing
+and DRC checks read the same layout). Sign-off's ``ir`` check gives
+1.90% on VDD, worst at the supply pins of ``u_r_ram_2``, and 1.05% on VSS
+on run ``outline_r1``, at the 94.2 mW of the workload's whole run.
+The own estimate (``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at
+TT, each SRAM at its Liberty power plus 3 mW) takes the busiest 2 us of the
+workload instead: the RTL workload run is dumped over 2 us of the first
+fold, and every register of the netlist takes its RTL bit's transition
+density (``scripts/README.rst``). On run ``outline_r1`` that gives
+179.8 mW, about 4.2 W/mm2 against the plan's 1.8, and 3.09% on VDD and
+2.13% on VSS, a miss of the 3% limit on VDD. The worst VDD nodes lie in the
+row above the north-west corner of ``u_r_ram_2`` and on the supply pins of
+the two east R RAMs, 30 to 38 um east of the last VDD bump column. On the
+narrower core of release 1.0.1 they stood 26 to 34 um from it, and the
+estimate gave 2.63% (``runs/outline_r1.rst``). With 120 nm straps over the
+R RAMs the same estimate gave 3.04% on that core (``runs/grid_r3.rst``).
+Most of the workload's extra power is in the rotation cells' multipliers,
+where the analysis propagates register densities through the logic. The
+estimate's model has not been checked against another solver.

@@ -579,14 +579,15 @@ scan_mode = 1.
 Floorplan and clocking
 ----------------------
 
-The die is sized from the synthesized area at a starting utilization of 52%
-and a width of 1.5 times the height. The five capture and residual RAMs stand
-in four columns behind a 20 um west strip that holds the feedback pins and the
-capture flops, and the four R RAMs face the QR array in the east. Signal
-routing uses M2 to M7, with vertical blockage stripes keeping a third of the
-M7 tracks free for the chip's routes across the block. M8 and M9 carry power
-alone, fed from bumps every 50 um. The derivation, the macro positions and the
-grid are in the floorplan document (``doc/floorplan.rst``).
+The die is sized for a starting utilization of 52%, over the standard cells
+and macros of the scan netlist that placement starts from (tap cells not
+counted), and a width of 1.5 times the height. The five capture and residual
+RAMs stand in four columns behind a 20 um west strip that holds the feedback
+pins and the capture flops, and the four R RAMs face the QR array in the
+east. Signal routing uses M2 to M7, with vertical blockage stripes keeping a
+third of the M7 tracks free for the chip's routes across the block. M8 and
+M9 carry power alone, fed from bumps every 50 um. The derivation, the macro
+positions and the grid are in the floorplan document (``doc/floorplan.rst``).
 
 clk_core enters on the south edge and drives one balanced tree to every flop,
 clock gate and SRAM clock pin. The 16 feedback capture flops are driven by one
