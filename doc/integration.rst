@@ -1,7 +1,7 @@
 Deneb-DPD integration notes
 ===========================
 
-Deneb-DPD is a flat hard block in ASAP7, 246.08 x 164.97 um, placed eight
+Deneb-DPD is a flat hard block in ASAP7, 254.07 x 170.10 um, placed eight
 times on the chip, once per transmit chain. Its feedback lanes enter on the
 west edge, the actuator port is on the north edge, and APB, clk_core and the
 scan ports are on the south edge. The block routes signals on M2 to M7 and
@@ -11,6 +11,15 @@ These notes give what the chip needs to place, route, time and test the
 block. Function, registers and reset behaviour are in the Deneb-DPD
 specification and the Deneb-DPD interface, and the floorplan is derived in
 Floorplan and power grid.
+
+The figures below come from run ``outline_r1``, a ``make signoff`` in a fresh
+clone of commit 3ec57b1. Its layout is release 1.0.2, which has the RTL,
+constraints and flow of release 1.0 on an outline sized for a 52.0% starting
+utilization with the scan flops counted. Release 1.1.1 is the ECO of release
+1.1 on this layout (Release 1.1.1). The ID register reads as in releases 1.0
+and 1.1, so software cannot tell the new layouts from the old ones. The views
+of releases 1.0.1 and 1.1 do not fit the new outline, and the chip must take
+the new LEF.
 
 Views
 -----
@@ -75,7 +84,7 @@ Notes on the views:
 - The model's ``area`` is the sum of the block's cell areas, not its
   outline. Take the size from the LEF.
 - The model leaves out exceptions that end on a clock (the block's crossing
-  bounds). In the views of run ``final_r5`` every data port has arcs to its
+  bounds). In the views of run ``outline_r1`` every data port has arcs to its
   own clock only, so no port arc depends on them. The reset inputs have a
   setup arc (the 1.0 ns bound of the route) to each clock that they clear,
   and no hold arc, because the functional SDC cuts hold on them.
@@ -95,7 +104,7 @@ Notes on the views:
   ``ICGx1_ASAP7_75t_L`` clock gates (``u_cg_err_basis``, ``u_cg_qr``,
   ``u_cg_back_sub``), whose ENA pins stay unknown in shift. With the case
   at the port, OpenROAD finds no rising scan_clk edge at 13,099 of the
-  18,933 register clock pins of run ``final_r5``, so those registers would
+  18,933 register clock pins of run ``outline_r1``, so those registers would
   be untimed in shift. The cause is in the timer and is given under Open
   items. With the gates' SE pins left free, both edges pass the gates. A
   chip run that holds ``scan_en`` at its own port must hold it at the same
@@ -116,22 +125,22 @@ Clocks
      - chip PLL, 900 MHz
      - 1111.1 ps
      - rising
-     - 241 to 297, 146 to 179
+     - 227 to 268, 141 to 170
    * - ``fb_clk``
      - forwarded with the feedback lanes, 491.52 MHz
      - 2034.5 ps
      - both
-     - 17 to 83, 11 to 52
+     - 17 to 85, 11 to 53
    * - ``clk_tx``
      - actuator sample clock, 245.76 MHz
      - 4069.0 ps
      - rising
-     - 131 to 152, 82 to 97
+     - 104 to 126, 65 to 78
    * - ``pclk``
      - APB, 100 MHz
      - 10000 ps
      - rising
-     - 73 to 85, 45 to 50
+     - 73 to 82, 44 to 49
    * - ``scan_clk``
      - tester, 100 MHz, on all four clock ports in shift mode
      - 10000 ps
@@ -142,7 +151,7 @@ The four functional clocks are asynchronous to each other, and the block
 resolves every crossing internally. The chip needs no path between them.
 Insertion is the model's clock tree path (``min_clock_tree_path`` to
 ``max_clock_tree_path``) at zero input slew, read from the views of run
-``final_r5`` by ``scripts/view_figures.py``. The short end of fb_clk is the
+``outline_r1`` by ``scripts/view_figures.py``. The short end of fb_clk is the
 capture branch to the 16 lane flops. The chip balances its own
 registers that talk to the block against these figures.
 
@@ -192,7 +201,7 @@ that the window above still holds at the block's pins. Inside the block, each
 lane's pin-to-flop delay must match the fb_clk arrival within plus or minus
 40 ps on both edges, which the block's lane table measures. The models give
 the window that the capture flops need at the pins, read here at zero slew
-from the views of run ``final_r5``. It lies well inside the 250 ps that the
+from the views of run ``outline_r1``. It lies well inside the 250 ps that the
 receiver guarantees.
 
 .. list-table::
@@ -205,9 +214,9 @@ receiver guarantees.
      - hold, falling edge
    * - SS
      - 15 to 21 ps
-     - -1 to 12 ps
-     - 1 to 22 ps
-     - -1 to 28 ps
+     - -1 to 13 ps
+     - 0 to 22 ps
+     - -2 to 28 ps
    * - FF
      - 7 to 11 ps
      - 0 to 11 ps
@@ -218,52 +227,62 @@ Other ports are timed against the block's mean register arrival. In the
 hand-off SDC each of these delays names, with ``-reference_pin``, the clock
 pin of the register whose arrival is nearest that mean at SS and at FF, so a
 chip run needs no helper procedure. The models already fold the block's
-clock trees into the port arcs. In the views of run ``final_r5`` the
-reference pins are these:
+clock trees into the port arcs. In the hand-off SDC of run ``outline_r1``
+the reference pins are these:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - reference pin
-     - arrival SS, FF (ps)
-     - sign-off mean SS, FF (ps)
    * - ``clk_core``
-     - ``u_qr.buffer[3][2][24]$_DFFE_PP_/CLK``
-     - 277.90, 166.37
-     - 277.89, 166.37
+     - ``u_qr.u_boundary.r_high_low[7]$_DFF_P_/CLK``
    * - ``fb_clk``
-     - ``u_capture.u_fb_fifo.memory[4][1]$_DFFE_PP_/CLK``
-     - 98.88, 56.91
-     - 98.47, 57.33
+     - ``u_rst_fb.hold_q[1]$_DFF_P_/CLK``
    * - ``clk_tx``
-     - ``u_capture.u_ref_fifo.memory[6][36]$_DFFE_PP_/CLK``
-     - 162.65, 97.90
-     - 162.53, 97.85
+     - ``u_capture.u_ref_fifo.memory[3][1]$_DFFE_PP_/CLK``
    * - ``pclk``
-     - ``u_apb.mu_q[2]$_DFFE_PP_/CLK``
-     - 88.35, 52.46
-     - 88.34, 52.45
+     - ``u_apb.gain_0_q[19]$_DFFE_PP_/CLK``
    * - ``scan_clk`` (shift)
-     - ``u_err_basis.u_row_fifo.memory[0][0]$_DFFE_PP_/CLK``
-     - 266.48, 158.72
-     - 264.53, 158.33
+     - ``u_back_sub.u_coef_tx.u_fifo.memory[1][37]$_DFFE_PP_/CLK``
 
-The arrivals are those of the view check below, on the hand-off SPEF, and
-the means are those of the sign-off run of the same layout. Sign-off's own
-shift constraints name the same scan_clk pin, so its 1.95 ps at SS is that
-register's distance from the mean, not a fault of the views. It leaves
-0.05 ps of the view check's 2.0 ps.
+The view check below times each reference pin on the hand-off SPEF and holds
+its arrival to sign-off's mean register arrival of the clock within 2.0 ps.
+The chip check counts the port delays from these arrivals.
+On the views of run ``outline_r1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference pin, SS / FF (ps)
+     - sign-off's mean, SS / FF (ps)
+   * - ``clk_core``
+     - 269.87 / 160.15
+     - 269.87 / 160.15
+   * - ``fb_clk``
+     - 95.55 / 56.63
+     - 95.18 / 56.67
+   * - ``clk_tx``
+     - 136.12 / 79.91
+     - 136.13 / 79.89
+   * - ``pclk``
+     - 94.14 / 53.52
+     - 94.10 / 53.55
+   * - ``scan_clk`` (shift)
+     - 254.69 / 153.47
+     - 256.26 / 152.00
 
 Port drivers and loads
 ----------------------
 
 The hand-off SDC assumes a ``BUFx4_ASAP7_75t_L`` driving every input and
 4.0 fF on every output, in both modes. The timing models carry no driver,
-and their output arcs are tables over the load. At
-SS the models give input pins of 0.6 to 3.6 fF (the clock ports 4.4 to
-11.5 fF) and a transition limit of 304 to 320 ps at every port. The
-chip must keep each input's transition under the model's ``max_transition``.
+and their output arcs are tables over the load. At SS the models give input
+pins of 0.6 to 3.7 fF, except ``rst_core_n`` and ``tx_rst_n`` (6.0 and
+6.2 fF) and ``scan_mode`` (11.0 fF), clock ports of 7.3 to 12.1 fF, and a
+transition limit of 294 to 320 ps at every port. The chip must keep each
+input's transition under the model's ``max_transition``.
 
 Resets
 ------
@@ -301,7 +320,7 @@ Feedback pin order
 
 The lanes sit at a 2.16 um pitch on M4 around the middle of the west edge.
 The table below is generated by ``scripts/fb_pin_table.py`` (``make
-fb-pin-table``) from the final DEF of run ``final_r5``. ``fb_clk`` is the
+fb-pin-table``) from the final DEF of run ``outline_r1``. ``fb_clk`` is the
 fifth of the nine feedback pins, with four lanes on either side at equal
 distances, so that each pair of lanes sees the same length of clock branch.
 ``fb_rst_n`` is on the same edge, 17.28 um below ``fb_clk``.
@@ -317,50 +336,59 @@ distances, so that each pair of lanes sees the same length of clock branch.
      - pitch to the next pin (um)
    * - ``fb_lane[6]``
      - M4
-     - 90.972
+     - 93.708
      - 2.160
    * - ``fb_lane[4]``
      - M4
-     - 88.812
+     - 91.548
      - 2.160
    * - ``fb_lane[2]``
      - M4
-     - 86.652
+     - 89.388
      - 2.160
    * - ``fb_lane[0]``
      - M4
-     - 84.492
+     - 87.228
      - 2.160
    * - ``fb_clk``
      - M4
-     - 82.332
+     - 85.068
      - 2.160
    * - ``fb_lane[1]``
      - M4
-     - 80.172
+     - 82.908
      - 2.160
    * - ``fb_lane[3]``
      - M4
-     - 78.012
+     - 80.748
      - 2.160
    * - ``fb_lane[5]``
      - M4
-     - 75.852
+     - 78.588
      - 2.160
    * - ``fb_frame``
      - M4
-     - 73.692
+     - 76.428
      - 8.640
    * - ``fb_rst_n``
      - M4
-     - 65.052
+     - 67.788
      -
 
 ``fb_pin_order.txt`` gives each port's y in die coordinates, as the
 floorplan asked for it. The pin placer moved each pin onto its M4 track,
-18 nm below the requested line in run ``final_r5``, and ``make views`` fails
-if any pin of the final layout is more than half an M4 pitch (0.024 um) from
-its line in the file. The LEF holds the exact shapes.
+18 nm above the requested line in run ``outline_r1``, and ``make views``
+fails if any pin of the final layout is more than half an M4 pitch
+(0.024 um) from its line in the file. The LEF holds the exact shapes.
+
+On the north and south edges the power grid stage moves a pin that lies
+within 0.3 um of a 408 nm M5 strap along its edge, because the router cannot
+leave such a pin without breaking the wide strap's spacing. In run
+``outline_r1`` it moved ``clk_tx`` (north, now at x = 123.18 um) by 0.58 um,
+and ``scan_in[2]``, ``scan_in[4]`` and ``scan_in[5]`` (south) by -0.14, 0.14
+and 0.24 um, so these four sit off the pitch of their neighbours. A
+chip route that lines up with the block's pins must take their positions
+from the LEF.
 
 Power pins and bumps
 --------------------
@@ -382,17 +410,18 @@ directions. The pattern is centred on the core, each pad inside it.
      - bump centres y (um, die)
      - bumps
    * - VDD
-     - 10.54, 60.54, 110.54, 160.54, 210.54
-     - 19.98, 69.98, 119.98
+     - 14.53, 64.53, 114.53, 164.53, 214.53
+     - 22.55, 72.55, 122.55
      - 15
    * - VSS
-     - 35.54, 85.54, 135.54, 185.54, 235.54
-     - 44.98, 94.98, 144.98
+     - 39.53, 89.53, 139.53, 189.53, 239.53
+     - 47.55, 97.55, 147.55
      - 15
 
-The table is the grid stage's bump pattern (``flow/pdn.tcl``). The LEF of
-run ``final_r4`` held the M9 straps of this pattern as the supply pins; the
-grid's M9 is unchanged in ``final_r5``, and its LEF was not read for this.
+The table is the grid stage's bump pattern (``flow/pdn.tcl``) on the core of
+run ``outline_r1``. The LEF of that run holds the M9 straps of this pattern
+as the supply pins, 29 of VDD and 30 of VSS, each from y = 0.12 to
+169.03 um.
 
 The block's static IR drop limit of 3% per rail is measured from these bumps,
 with each SRAM at 3 mW on top of its Liberty power. The drop of the chip's
@@ -402,42 +431,42 @@ the block's 3% free.
 .. list-table::
    :header-rows: 1
 
-   * - estimate (run ``final_r6``, the layout of ``final_r5``, TT, 0.70 V)
+   * - estimate (run ``outline_r1``, TT, 0.70 V)
      - activity
      - power
      - VDD
      - VSS
    * - sign-off ir check
      - gate-level simulation of the whole workload run
-     - 94.5 mW
-     - 1.49% (10.4 mV at ``u_r_ram_2``)
-     - 1.03% (7.2 mV at ``u_fb_ram_1``)
+     - 94.2 mW
+     - 1.90%, at ``u_r_ram_2``
+     - 1.05%, at ``u_fb_ram_1``
    * - own estimate (``ir_estimate``)
      - register densities of the RTL workload over 2 us of the first fold,
        spread through the logic
-     - 180.8 mW
-     - 2.63%
-     - 2.24%
+     - 179.8 mW
+     - 3.09%, over the 3% limit, in the row above ``u_r_ram_2`` and at the
+       two east R RAMs
+     - 2.13%
    * - own estimate (``ir_estimate_gate``)
      - zero-delay gate-level simulation of the same 2 us on the final
        netlist
-     - 104.8 mW
-     - 2.13%
-     - 1.36%
+     - not run on ``outline_r1``, because ``make signoff`` does not run it
+     -
+     -
 
-The second and third figures are the busiest phase. The second counts the
-multipliers' combinational power high, the third leaves out their glitches.
-All three come from the clone of release 1.0.1 (``runs/final_r6.rst``). The
-chip should plan for the block's peak near
-180 mW per copy while the QR array folds, and about 95 mW on average over
-the workload.
+The two own estimates cover the busiest phase. The first counts the
+multipliers' combinational power high, and the gate-level one leaves out
+their glitches. The chip should plan for the first as the peak of each copy
+while the QR array folds, and for sign-off's figure as its average over the
+workload.
 
 Routes across the block
 -----------------------
 
-One third of the M7 tracks are left to the chip. They are 22 vertical
+One third of the M7 tracks are left to the chip. They are 23 vertical
 stripes, 3.84 um wide every 10.8 um, the first from x = 8.04 to 11.88 um in die
-coordinates, over the core height (y = 1.08 to 163.89 um). The block has no
+coordinates, over the core height (y = 1.08 to 169.02 um). The block has no
 wire, strap or via in them over the core. The abstract keeps them open, and
 the chip may route vertical M7 wires there. Elsewhere the abstract obstructs
 the block's metal on M1 to M7, grown so that neighbouring shapes merge, and
@@ -445,20 +474,19 @@ the chip routes nothing else over the block. M8 and M9 carry the block's
 supply only.
 
 In the layout the stripes are routing blockages over the die's full height
-(y = 0 to 164.97 um), and on run ``final_r5`` no signal wire of the block
-lies in them, the 1.08 um margins beside the north and south pins included
-(the M7 reservation check, and a count of the final DEF's M7 wires).
+(y = 0 to 170.10 um). In the final DEF of run ``outline_r1`` none of the
+18,311 M7 shapes of the signal nets lies in them, the 1.08 um margins beside
+the north and south pins included (``scripts/m7_reserve_check.py``).
 
-Of the block's 3,845 vertical M7 tracks (64 nm pitch), 1,309 lie with their
+Of the block's 3,970 vertical M7 tracks (64 nm pitch), 1,368 lie with their
 whole wire width inside the stripes from the south edge to the north edge,
-59 or 60 in each stripe. In the final DEF of run ``final_r5`` all 1,309 are
-free: no signal wire, supply via or pin of the block comes within the M7
-spacing of any of them along the die's height (the M7 reservation check).
-That is 34.0% of the tracks. In the LEF of run ``final_r4`` each stripe lay
-inside an M7 column without obstruction, 4.0 to 4.4 um wide. In the LEF of
-``final_r5``, 1,383 tracks clear every M7 obstruction by the kit's spacing
-over the block's height, and the chip check routes 1,282 crossings through
-them (Chip check).
+59 or 60 in each stripe. All 1,368 are free in the final DEF, because no
+signal wire, supply via or pin of the block comes within the M7 spacing of
+any of them along the die's height. That is 34.5% of the tracks, and the
+stripes cover 35.1% of the M7 track length. In the LEF each stripe lies
+inside an M7 column without obstruction, 4.0 to 4.3 um wide. The chip check
+counts the tracks that clear every M7 obstruction of the LEF and routes
+crossings through them (Chip check).
 
 Scan
 ----
@@ -467,7 +495,8 @@ Scan is mux-D with the kit's SDFH and SDFL flops, in 20 chains that each stay
 in one clock domain. In shift mode the tester drives the 100 MHz
 ``scan_clk`` on all four clock ports, with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` also holds the SRAM enables off, so shift never writes a macro.
-Both controls must be 0 in functional mode.
+Both controls must be 0 in functional mode. The chain lengths below are
+those of the chain file of run ``outline_r1``.
 
 .. list-table::
    :header-rows: 1
@@ -531,68 +560,42 @@ result is ``build/checks/views/views_check.result``. A missing view or
 figure, a line that the check cannot read and a session that did not finish
 are failures.
 
-On the views of run ``final_r5`` the check passes (``make views-check``
-with ``SIGNOFF_RUN`` set to that run's sign-off folder):
+On the views of run ``outline_r1``, whose three Liberty models hold 245 ports
+each, the check passes the arc check on all three and holds 103 of 103
+timing figures within 2.0 ps of sign-off (func SS setup, func FF hold,
+shift SS setup and shift FF hold). The largest difference, views minus
+sign-off, is +1.76 ps, at the shift setup of
+``u_capture.u_fb_rx.lane_fall_q[1]``.
 
-.. list-table::
-   :header-rows: 1
+Two choices in the views follow from this check:
 
-   * - mode, corner
-     - figures
-     - outside 2.0 ps or missing
-     - largest difference (views minus sign-off)
-   * - func, SS setup
-     - 38
-     - 0
-     - +0.51 ps (output setup of ``scan_out[13]``)
-   * - func, FF hold
-     - 31
-     - 0
-     - -0.42 ps (fb_clk reference pin)
-   * - shift, SS setup
-     - 17
-     - 0
-     - +1.95 ps (scan_clk reference pin), every path within 0.05 ps
-   * - shift, FF hold
-     - 17
-     - 0
-     - +0.44 ps (removal at ``u_rst_core.clear_q[0]``)
+- The hand-off SPEF is OpenROAD's extraction of the final DEF with the kit's
+  rules and the platform's via resistances, as sign-off's is. The router's
+  own extraction gave more wire capacitance than sign-off's and left the
+  views pessimistic on setup at SS. The Liberty models read the same SPEF.
+- The hand-off shift SDC holds ``scan_en`` at the scan flops (Views). With
+  the case at the port, the registers behind the three clock gates were
+  untimed in shift (hold into their scan inputs, setup to ``scan_out[13]``),
+  and the scan_clk reference pin came out further from sign-off's mean than
+  the tolerance. ``flow/handoff_sdc.tcl`` fails if a clock gate's output sees
+  no rising scan_clk edge. The committed ``constraints/shift.sdc``, which
+  sign-off reads, is unchanged.
 
-The three Liberty models pass the arc check with 245 ports each.
-
-Two changes to the views brought the check there from run ``final_r4``,
-where 56 of 103 figures were outside 2.0 ps:
-
-- The hand-off SPEF came from the router's own extraction, which gave
-  113.8 pF of wire capacitance on run ``final_r4`` where sign-off's
-  extraction of the same layout gave 103.1 pF, and the views were 7 to
-  17 ps pessimistic on setup at SS. The SPEF is now OpenROAD's extraction
-  of the final DEF with the kit's rules and the platform's via resistances.
-  On run ``final_r5`` it holds 103.3 pF of wire capacitance, as does
-  sign-off's SPEF of the layout, and the two files differ only in their
-  date line. The Liberty models read this SPEF.
-- In shift mode the hand-off SDC held ``scan_en`` at the port, so the
-  registers behind the three clock gates were untimed (hold into their scan
-  inputs, setup to ``scan_out[13]``), and the reference pin of scan_clk was
-  5.7 ps (SS) and 7.6 ps (FF) off sign-off's mean. The SDC now holds
-  ``scan_en`` at the scan flops (Views), and ``flow/handoff_sdc.tcl`` fails
-  if a clock gate's output sees no rising scan_clk edge. The committed
-  ``constraints/shift.sdc``, which sign-off reads, is unchanged.
-
-The check is seen to fail on a bad view as well: the hand-off views of run
-``final_r5`` with the ``create_clock`` of fb_clk taken out of ``func.sdc``
-(``tests/checks/run_bad_inputs.sh views_check``) fail with 14 of 103
-figures missing, each of them on fb_clk, the first ``func SS setup group
-fb_clk: no views figure``.
+The check is seen to fail on a bad view as well. With the ``create_clock``
+of fb_clk taken out of ``func.sdc`` (``tests/checks/run_bad_inputs.sh
+views_check``), every fb_clk figure is missing, the first reading ``func SS
+setup group fb_clk: no views figure``. That case was run on the views of the
+earlier outline and not again on ``outline_r1``.
 
 Chip check
 ----------
 
 ``make chip-check`` reads the abstract and the timing models as a chip
 would, with nothing of the block's netlist, SPEF or DEF. Two instances of the
-LEF are placed side by side (FIRM) on a 596.16 x 226.56 um die, each on a
-common multiple of the kit's routing pitches, so that the block's pins and
-its open M7 tracks fall on the chip's tracks. The session then:
+LEF are placed side by side (FIRM), about 40 um apart and 30 um from the
+die edges, each on a common multiple of the kit's routing pitches, so that the
+block's pins and its open M7 tracks fall on the chip's tracks. The session
+then:
 
 - draws the chip's supply straps. M8 straps run across the channels above
   and below the blocks, where the abstract has no M8, and an M9 strap lies on
@@ -634,73 +637,35 @@ held to the view check's worst slack of that group in the same corner.
 - The reset group is reported but not compared. The reset bound of the SDC
   ignores clock latency, while the model's reset arc is taken against the
   clock at the block pin with the tree folded in, so the model's slack is
-  larger by the tree's insertion at the synchronizer (76.5 ps at SS).
+  larger by the tree's insertion at the synchronizer.
 
 Note that the chip must apply its OCV derate to the models. Their setup and
 hold arcs carry the block's 5% derate, but their clock-to-output arcs do
-not. Without the derate at the chip, every output group came out 25 to 30 ps
-optimistic at SS against the flat paths (``apb_prdata[18]``: 539.0 ps in
-the model, 563.6 ps flat from the clock pin).
+not. Without the derate at the chip, every output group comes out
+optimistic at SS against the flat paths, by about 5% of its clock-to-output
+delay.
 
-On the views of release 1.0.1 (run ``final_r6``, the layout of
-``final_r5``), whose view check passes with 103 of 103 figures, the check
-passes in 47 s on two cores (``runs/final_r6.rst``):
+On the views of commit f4726e1 (the layout of run ``outline_r1``) the
+check passes: 118 of 118 supply pin shapes on a chip strap with V8 cuts,
+490 die pin nets and 2,648 crossings routed with 0 router violations,
+1,324 M7 crossings over each block (a third of its 3,970 tracks; 1,507
+tracks clear the abstract's M7 obstructions, 1,432 of them between two
+open ones), and 30 of 30 port group figures within +2.0 and -5.0 ps of
+the view check, the largest difference 4.28 ps. The port group figures of
+the models and of the view check are in
+``build/checks/chip/chip_check.rst``. With the abstract's shapes grown by
+ten spacings, the router left two M5 spacing violations at
+``apb_prdata[15]`` of each block, whose own wire's obstruction covered the
+pin's access, so the abstract grows them by four.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-   * - supply pin shapes on a chip strap with cuts
-     - 116 of 116 (58 per block)
-   * - routes
-     - 490 die pin nets and 2,564 crossings routed, 0 router violations
-   * - M7 tracks over each block
-     - 3,845, of which 1,383 clear the obstructions and 1,335 lie between
-       two open ones
-   * - M7 crossings routed per block
-     - 1,282 of 1,282 (a third of the tracks)
-   * - port group figures within +2.0 and -5.0 ps of the view check
-     - 30 of 30, largest difference -3.43 ps (hold of ``apb_in`` at FF)
-
-.. list-table::
-   :header-rows: 1
-
-   * - port group
-     - SS setup slack, model and view check (ps)
-     - FF hold slack, model and view check (ps)
-   * - feedback lanes
-     - 182.50, 181.88
-     - 214.96, 216.64
-   * - actuator in
-     - 2036.93, 2035.49
-     - 1778.04, 1780.08
-   * - actuator out
-     - 1948.98, 1951.23
-     - 108.80, 107.13
-   * - APB in
-     - 4041.05, 4041.40
-     - 5000.95, 5004.38
-   * - APB out
-     - 4222.44, 4223.62
-     - 150.50, 150.22
-   * - scan in
-     - 271.82, 271.02
-     - 9.39, 10.69
-   * - scan out
-     - 225.63, 227.24
-     - 69.23, 68.33
-   * - resets (not compared)
-     - 794.37, 717.87
-     - no path in either
-
-Both blocks give the same figures. Every M9 supply pin shape of the abstract
-also lies under an M9 obstruction of the same size. The chip's straps here
-are drawn, not routed, so this did not matter, but a tool that connects the
-supply by routing may refuse those pins.
+Every M9 supply pin shape of the abstract (59 in the LEF of run
+``outline_r1``) also lies under an M9 obstruction of the same size. The
+chip's straps here are drawn, not routed, so this does not matter, but a
+tool that connects the supply by routing may refuse those pins.
 
 ``make chip-check-bad`` writes three bad copies of the views and runs the
-check on each, in 27 s. Each fails with the planted fault named:
+check on each. Each must fail with the planted fault named, and did so on
+the views of the earlier outline. It was not run again on ``outline_r1``.
 
 - an abstract with one more M7 obstruction over the whole block: no track
   is open and no crossing is routed (``FAIL M7 crossings over block_0: 0
@@ -709,27 +674,27 @@ check on each, in 27 s. Each fails with the planted fault named:
   pins of the abstract are not in the model (clk_tx)``, and no path in the
   actuator groups at either corner
 - models whose clock-to-output delays are 5% short: every output group
-  fails, 25.5 to 30.4 ps optimistic at SS and 8.3 to 10.4 ps pessimistic
-  at FF
+  fails at SS
 
 The check does not time shift mode, which has no model, nor the chip's own
 wires (the die pin nets have no parasitics). It runs no DRC beyond the
 router's own, and no LVS or antenna check of the chip.
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 is an ECO on the routed database of release 1.0. It adds the
-fault interrupt and a new revision (Deneb-DPD interface, Fault interrupt).
-The ports are unchanged. Its views come from commit c47c290, and it is not
-signed off (Open items).
+Release 1.1.1 is the ECO of release 1.1 on the routed database of release
+1.0.2. It adds the fault interrupt and a new revision (Deneb-DPD interface,
+Fault interrupt). The ports are unchanged. Its layout and views come from
+run ``outline_r1``, which builds them beside those of release 1.0.2, and its
+sign-off is given under Open items.
 
 .. list-table::
    :header-rows: 1
 
    * - register
      - offset
-     - change in release 1.1
+     - change in release 1.1.1
    * - ``FAULT_ENABLE``
      - 0x054
      - new, RW, reset 0: [11:0] one enable for each FLAGS bit
@@ -746,121 +711,109 @@ signed off (Open items).
 The fault event reaches pclk through the existing event handshake from
 clk_core, so the block has no new crossing. ``make eco-views`` writes the
 views of the ECO layout into ``build/eco/views/`` by the rules and under
-the file names of release 1.0, and the notes above hold for them.
+the file names of release 1.0.2, and the notes above hold for them.
+
+On the layout of release 1.0.2 the ECO stage adds 442 cells and removes 304,
+moves and resizes none, and reroutes 1,002 nets with 0 router violations,
+in 28 s. A new load of an output port is joined ahead of the buffer that
+drives the port, so no ECO wire branches from a block pin, and
+``apb_pready`` keeps only its driver as in release 1.0.2. A branch at the
+pin would appear in the abstract as obstructions over the pin.
 
 The ECO sign-off configuration's frozen check holds the ECO layout to the
-final DEF of release 1.0: ports, pins, pin order, outline, the placement of
-every kept cell, the clock tree apart from the 17 new registers, and the
+final DEF of release 1.0.2: ports, pins, pin order, outline, the placement
+of every kept cell, the clock tree apart from the 17 new registers, and the
 power grid on V7 to M9. The pin shapes, the supply pins and the outline of
-the LEF are those of release 1.0, and ``fb_pin_table.rst`` of the two
-layouts is identical, so the feedback pin order above holds unchanged. The
-lane table of the ECO layout equals that of release 1.0 to the 0.1 ps
-(worst difference -25.2 ps, runs ``rel11_r1`` and ``rel11_r2``).
+the LEF are those of release 1.0.2, and ``fb_pin_table.rst`` of the two
+layouts is identical, so the feedback pin order above holds unchanged.
+The lane tables of the two layouts are equal to the 0.1 ps that they show
+(own checks of run ``outline_r1``).
 
-These figures moved (run ``rel11_r2``, the views of both layouts built by
-the same call):
+These view figures moved (run ``outline_r1``, the views of both layouts
+built by the same call):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0
-     - release 1.1
-   * - clk_core register clock pins
-     - 17,306
-     - 17,320
+     - release 1.0.2
+     - release 1.1.1
    * - reference pin of the clk_core port delays
-     - ``u_qr.buffer[3][2][24]$_DFFE_PP_/CLK``
-     - ``u_qr.u_rotate_0.x_i_q[13]$_DFF_P_/CLK``
+     - ``u_qr.u_boundary.r_high_low[7]$_DFF_P_/CLK``
+     - ``u_qr.u_boundary.t_high[15]$_DFF_P_/CLK``
    * - reference pin of the pclk port delays
-     - ``u_apb.mu_q[2]$_DFFE_PP_/CLK``
-     - ``u_apb.u_cfg_ack_sync.stage_q[0]$_DFF_P_/CLK``
-   * - reference pin arrival of clk_core, SS and FF (view check)
-     - 277.90, 166.37 ps
-     - 277.94, 166.40 ps
-   * - reference pin arrival of pclk, SS and FF (view check)
-     - 88.35, 52.46 ps
-     - 89.29, 52.93 ps
+     - ``u_apb.gain_0_q[19]$_DFFE_PP_/CLK``
+     - ``u_apb.gain_1_q[2]$_DFFE_PP_/CLK``
+   * - reference pin of scan_clk (shift)
+     - ``u_back_sub.u_coef_tx.u_fifo.memory[1][37]$_DFFE_PP_/CLK``
+     - ``u_back_sub.u_coef_tx.u_fifo.memory[5][27]$_DFFE_PP_/CLK``
    * - pclk clock tree path in the SS model at the least input slew, min
        and max
-     - 72.9, 79.9 ps
-     - 73.6, 80.9 ps
+     - 72.7, 80.5 ps
+     - 73.4, 81.3 ps
+   * - pclk pin capacitance in the SS model
+     - 7.3 fF
+     - 7.5 fF
    * - pclk minimum period in the SS model (pclk runs at 10 ns)
-     - 854.5 ps
-     - 1,076.5 ps
-   * - worst APB input setup slack at SS (view check, ``u_apb.prdata_q[9]``)
-     - 4,041.4 ps
-     - 3,926.7 ps
-   * - worst functional hold at FF (sign-off)
-     - +9.9 ps
-     - +9.3 ps, at the scan input of a new register
+     - 854.0 ps
+     - 1,069.9 ps
+   * - scan flops, and flops in chains 2, 3, 4 and 19
+     - 18,906, and 1,017, 1,017, 1,017 and 369
+     - 18,923, and 1,019, 1,019, 1,027 and 372
    * - obstruction rectangles of the LEF on M2 to M7
-     - 24,663
-     - 24,581, where the ECO's wires run
+     - 29,161
+     - 29,029, where the ECO's wires run
 
 The port delays count from the register nearest the mean clock arrival,
 and the new registers moved that mean, so the hand-off SDC of the ECO names
-other reference pins for clk_core and pclk. The worst APB input path ends
-at the same read data register and is 115 ps slower through the patched
-read multiplexer. The pclk minimum period of the model, its slowest
-register path inside the block, grew by 222 ps. OpenSTA on the SS views
-of run ``rel11_r2`` finds that path from ``u_apb.pready_q`` into the read
-data register ``u_apb.prdata_q[13]`` (8,924.1 ps of slack), where release
-1.0's runs from ``u_apb.apb_state_q[1]`` into ``u_apb.prdata_q[9]``
-(9,146.1 ps).
-The
-other clocks' reference pins, the insertion of every other clock, the lane
-windows, the pin capacitances and the transition limits of the models are
-unchanged. On the ECO's views the view check passes (103 of 103 figures
-within 1.92 ps of the ECO's sign-off run), and the chip check passes:
-supply 116 of 116, 0 routing violations, 1,282 M7 crossings over each
-instance, and 30 of 30 port figures within +2.0 and -5.0 ps of the view
-check (largest difference 4.20 ps).
-
-On the ECO layout of run ``rel11_r1`` the chip check failed with two M5
-spacing violations at the ``apb_pready`` pin. The patch joined two new
-loads to the port net, and the router took their branch from the pin
-itself, which the abstract turned into M5 obstructions over the pin. The
-ECO stage now joins new loads of an output port ahead of the port's buffer
-(commit 527d32b), so ``apb_pready`` keeps only its driver, as in release
-1.0 (``runs/rel11_r1.rst``, ``runs/rel11_r2.rst``).
+other reference pins for clk_core, pclk and scan_clk. The tester must shift
+the longer chains of release 1.1.1. The pclk minimum period of the model,
+its slowest register path inside the block, grew by 216 ps. OpenROAD at SS,
+on the hand-off SPEF of each layout with the committed functional SDC, finds
+that path from ``u_apb.pready_q`` through the ECO's read multiplexer cells
+into the read data register ``u_apb.prdata_q[5]`` (8,930.6 ps of slack).
+In release 1.0.2 it runs from ``u_rst_apb.hold_q[1]`` into
+``u_apb.prdata_q[8]`` (9,146.7 ps).
+The other clocks' reference pins, the lane windows and the transition limits
+of the models are unchanged, and the insertion of the other clocks moves by
+less than 1 ps. The clk_core reference pin arrives at 269.97 ps at SS
+(269.87 in release 1.0.2) and the pclk one at 95.26 ps (94.14). The worst
+APB input setup at SS is 3,896.4 ps, into ``u_apb.pending_sel_q[0]``
+(4,053.3 ps in release 1.0.2), and the worst functional hold at FF in
+sign-off is +8.8 ps (+8.6 ps). On the ECO's views the view check passes,
+103 of 103 figures within 1.65 ps. The chip check routes them with 0
+violations and 1,324 M7 crossings over each block, but fails two of its
+30 port figures: the models' APB input setup at SS, at ``apb_paddr[4]``
+of each block, shows 10.39 ps less slack than the view check, past the
+5.0 ps that the check allows. Less slack in the model only costs margin
+(about 3.9 ns are left), and the cause was not traced (Open items).
 
 Measured and estimated
 ----------------------
 
-- The insertion, port windows, pin loads and chain lengths above were read
-  from the views of run ``final_r5`` (``make views`` on the routed and
-  ECO-fixed database) by ``scripts/view_figures.py`` and from the stitching
-  stage's chain file.
+- The insertion, port windows and pin loads above were read from the views
+  of run ``outline_r1`` (``make views`` on the routed and ECO-fixed
+  database) by ``scripts/view_figures.py``, the reference pins from its
+  hand-off SDC, and the chain lengths from the stitching stage's chain file.
 - Every figure through an SRAM rests on the kit's typical-only view with a
   10% derate, and is an estimate.
-- The LEF of run ``final_r3`` was checked for 247 pins (245 signal ports and
-  the two supplies) and for the released M7 stripes. The GDS of ``make
-  views`` is the one that sign-off's DRC and LVS read, streamed from the
-  same DEF. The LEF and the timing models of run ``final_r5`` were read by
-  the chip check above, which routes and times two instances from them.
-- Static IR drop, DRC and LVS of the block are judged by sign-off; the
+- The LEF of run ``outline_r1`` holds 247 pins (245 signal ports and the
+  two supplies) and keeps the M7 stripes open (Routes across the block).
+  The GDS of ``make views`` is the one that sign-off's DRC and LVS read,
+  streamed from the same DEF.
+- Static IR drop, DRC and LVS of the block are judged by sign-off, and the
   README gives their results and the run that made them.
-- The hand-off SDC, SPEF and netlist were timed against the sign-off run of
-  run ``final_r5`` by ``make views-check``, which passes (View check).
-  On run ``final_r4`` the functional SDC was also read in OpenSTA 3.1.0 at
-  SS, with the same worst slack of each path group as in OpenROAD. On run
-  ``final_r5`` the shift SDC was read in OpenSTA 3.1.0 at SS and FF, with
-  the same worst slack of each path group and the same scan_clk reference
-  pin arrival as in OpenROAD. On run ``rel11_r2`` the ECO's netlist, SPEF
-  and both hand-off SDCs were read in OpenSTA 3.1.0 at SS and FF, with the
-  same worst slack of each path group as in the view check's OpenROAD
-  sessions; port groups and reference arrivals were not compared there.
+- The hand-off SDC of both modes was also read in OpenSTA 3.1.0 on the views
+  of the earlier outline, with the same worst slack of each path group as in
+  OpenROAD. This was not repeated on ``outline_r1``.
 
 Open items
 ----------
 
-The block is signed off on run ``final_r6`` (release 1.0.1, the layout of
-``final_r5``) with no open sign-off row. Release 1.1 is not signed off: its
-sign-off configuration has one open row, the ``tool:`` row for a mutant
-that the sign-off command leaves undecided on the patched RTL (run
-``rel11_r2``). Its views pass the view and chip checks. These points stay
-open for the chip, for both releases:
+Release 1.0.2 is signed off (SIGNOFF PASS with the release bars, 30
+checks, nothing open). Release 1.1.1 is not signed off: its sign-off fails
+only ``mutants``, on the ``tool:`` row of release 1.1. These points
+stay open for the chip, for both releases:
 
 .. list-table::
    :header-rows: 1
@@ -869,23 +822,36 @@ open for the chip, for both releases:
      - figure
    * - the timing models' clock-to-output arcs carry no OCV derate, so the
        chip must derate them
-     - 25 to 30 ps optimistic at SS without the derate (Chip check)
+     - about 5% of each clock-to-output delay optimistic at SS without the
+       derate (Chip check)
    * - every M9 supply pin of the abstract also lies under an M9
        obstruction
-     - 116 of 116 pin shapes in the chip check
+     - 59 of 59 supply pin shapes in the LEF
    * - SRAM paths rest on typical-only views with a 10% derate
-     - worst SRAM setup +427.3 ps at SS, hold +13.2 ps at FF
-       (``runs/final_r5.rst``)
+     - worst SRAM setup +537.2 ps at SS, hold +15.4 ps at FF (run
+       ``outline_r1``, timed on its hand-off SPEF)
    * - the hand-off shift SDC holds the case at the scan flops' SE pins, so
        a new load on ``scan_en`` would go untimed in shift. The cause is in
        the timer (below)
-     - 18,906 scan flops and three clock gates on ``scan_en`` today
-   * - the scan_clk reference pin of the hand-off shift SDC sits off
-       sign-off's mean arrival
-     - 1.95 ps at SS
+     - 18,906 scan flops (18,923 in release 1.1.1) and three clock gates on
+       ``scan_en`` today
+   * - the scan_clk reference pin of the hand-off shift SDC is a register
+       clock pin, not sign-off's mean arrival
+     - 1.57 ps below sign-off's mean at SS and 1.47 ps above it at FF, on
+       the views of run ``outline_r1``
    * - peak power while the QR array folds is an estimate from register
        densities, with no glitch power in the gate-level figure
-     - 180.8 mW (own estimate) against 94.5 mW (sign-off, workload average)
+     - the own estimate against sign-off's workload average (Power pins and
+       bumps)
+   * - the own IR estimate over the busiest 2 us misses 3% on VDD, at the
+       two east R RAMs, 30 to 38 um east of the last VDD bump column
+     - 3.09% on VDD and 2.13% on VSS at 179.8 mW; sign-off's 1.90% and
+       1.05% at the workload average (Power pins and bumps)
+   * - release 1.1.1: the models' APB input setup at SS is more pessimistic
+       than the flat view check by more than the chip check allows, not
+       traced
+     - 10.39 ps less slack at ``apb_paddr[4]`` (bound 5.0 ps), with about
+       3.9 ns of slack left
 
 Holding ``scan_en`` at the port leaves the gated registers untimed in
 OpenROAD 26Q2 and OpenSTA 3.1.0 with the kit's Liberty.
