@@ -158,6 +158,19 @@ reached, macros excluded.
      - 0 (as ``final_r5``)
      - 0
      - 16,467 (ECO), 16,448 (1.0)
+   * - ``outline_r1``
+     - the layout at the 52% start with the scan flops counted, in a fresh
+       clone, the record written by runs of its own, and ``make signoff``
+       with the release bars on that build: 1.0.2 SIGNOFF PASS, 1.1.1 SIGNOFF FAIL on its ``tool:`` mutants
+       row; the own IR estimate misses 3% on VDD (3.09%); view checks pass,
+       chip check passes on 1.0.2's views after the abstract fix and fails
+       two model figures on 1.1.1's
+     - +48.3 (sign-off, SS, both layouts)
+     - 0
+     - +8.8 on the ECO, +8.6 on 1.0.2 (sign-off, FF)
+     - 0 in the final congestion report
+     - 0
+     - 16,363 (ECO), 16,345 (1.0.2)
 
 Records:
 
@@ -208,3 +221,7 @@ Records:
   layouts from a clean checkout, on the ECO layout with the ``apb_pready``
   fix: both release verdicts, the ECO's figures and view changes, the chip
   check on its views, and the retried ``tool:`` row.
+- ``outline_r1.rst``: the starting utilization measured after the scan
+  swap (55.4% on the old outline, seen to fail both checks), the core sized
+  for the scan netlist, the pin moved off a wide strap, the new record, both
+  release verdicts on the new layout and the own IR estimate's miss.
