@@ -483,9 +483,8 @@ whole wire width inside the stripes from the south edge to the north edge,
 59 or 60 in each stripe. All 1,368 are free in the final DEF, because no
 signal wire, supply via or pin of the block comes within the M7 spacing of
 any of them along the die's height. That is 34.5% of the tracks, and the
-stripes cover 35.1% of the M7 track length. In the LEF each stripe lies
-inside an M7 column without obstruction, 4.0 to 4.3 um wide. The chip check
-counts the tracks that clear every M7 obstruction of the LEF and routes
+stripes cover 35.1% of the M7 track length. In the LEF of commit f4726e1,
+1,507 tracks clear every M7 obstruction, and the chip check routes its
 crossings through them (Chip check).
 
 Scan

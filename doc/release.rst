@@ -2,7 +2,7 @@ Deneb-DPD releases
 ==================
 
 Deneb-DPD is the dual-band predistortion adapter of one transmit chain, a
-flat ASAP7 hard block of 246.08 x 164.97 um at a 900 MHz core clock, with
+flat ASAP7 hard block of 254.07 x 170.10 um at a 900 MHz core clock, with
 92,468 synthesized cells and nine SRAM macros. A release is named by its
 commit, because a tag does not travel with the repository as it is handed
 over. Each release's sign-off runs are made in a fresh clone of that commit.
@@ -41,6 +41,82 @@ over. Each release's sign-off runs are made in a fresh clone of that commit.
        view and chip checks pass on both layouts
      - the ECO configuration's release run is the one inside that
        ``make signoff``: SIGNOFF FAIL on ``mutants`` alone
+   * - 1.0.2
+     - 50d6bea
+     - ``outline_r1``, release 1.0's RTL on the 254.07 x 170.10 um outline
+       (final DEF sha256 b1481078)
+     - FAIL at 50d6bea on the build of a fresh clone of 3ec57b1, over both
+       configurations: the ECO's ``tool:`` row, the own IR estimate of both
+       layouts (3.09% on VDD) and the chip check of both sets of views.
+       The chip check of 1.0.2 passes on the views of f4726e1
+     - SIGNOFF PASS, 30 checks with ``record``, inside that
+       ``make signoff``
+   * - 1.1.1
+     - 50d6bea
+     - ``outline_r1``, the release 1.1 ECO on the layout of 1.0.2
+     - the same call
+     - SIGNOFF FAIL inside that ``make signoff``: 30 checks passed,
+       ``mutants`` failed on its ``tool:`` row
+
+Releases 1.0.2 and 1.1.1
+------------------------
+
+Releases 1.0.2 and 1.1.1 have the RTL of releases 1.0 and 1.1 on a new
+outline. The floorplan of the earlier releases sized the core from the
+synthesized netlist, which has no scan flops, so placement started at
+55.4% of the core and not at the 52% that the specification sets. The
+floorplan stage now counts each flop at its scan twin's size, and the
+outline check and the floorplan check read the DEF that placement starts
+from. The power grid stage also moves a south or north pin off a 408 nm
+M5 strap, which moved four pins by under 0.6 um. The RTL, the constraints
+and the rest of the flow are unchanged, and the ECO of release 1.1 is put
+on the new database by the same stage.
+
+For the chip, the outline (254.07 x 170.10 um), every pin position, the
+bump feed points and the timing models change. The views of 1.0.1 and 1.1
+do not fit the new outline. The ID register reads 4450_4401 and 4450_4402
+as before.
+
+Run ``outline_r1`` (``runs/outline_r1.rst``) built both layouts with
+``make signoff`` in a fresh clone of 3ec57b1, wrote the new figures to
+``runs/signoff.csv`` in runs of their own (50d6bea), and ran ``make
+signoff`` with the release bars on that build. Commit f4726e1 then changed
+the abstract, and the views and their checks were made again on the same
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0.2
+     - release 1.1.1 (ECO)
+   * - ECO stage
+     -
+     - 442 cells added, 304 removed, 0 moved, 0 resized, 17 new registers,
+       1,002 nets rerouted by the stage (1,442 by the frozen check), 0
+       router violations, 28 s
+   * - release run (``--release``)
+     - SIGNOFF PASS, 30 checks, ``record`` 16 of 16 within 2%, 50 minutes
+     - SIGNOFF FAIL, 30 checks passed, ``mutants`` failed on its open
+       ``tool:`` row (25 of 30, bar 26), ``record`` 16 of 16 within 2%
+   * - own checks
+     - nine of ten, the IR estimate fails (VDD 3.09%)
+     - nine of ten, the IR estimate fails (VDD 3.09%); the gate-level bench
+       with the ``fault`` run passes
+   * - view check (views of f4726e1)
+     - PASS, 103 of 103 within 1.76 ps
+     - PASS, 103 of 103 within 1.65 ps
+   * - chip check (views of f4726e1)
+     - PASS, 0 routing violations, 1,324 M7 crossings over each instance,
+       30 of 30 port figures (largest difference 4.28 ps)
+     - FAIL, 0 routing violations, 28 of 30 port figures: the models' APB
+       input setup at SS is 10.39 ps more pessimistic than the view check
+       at ``apb_paddr[4]``, where 5.0 ps are allowed
+
+Release 1.0.2 is signed off. Release 1.1.1 is not, for the same ``tool:``
+row as release 1.1: mutant 3 lies in ``u_qr``, which the patch does not
+touch, the release's run proves it equivalent in the same call, and by the
+RTL no input can show it. ``make eco-qr-parity`` stands in for it.
 
 Release 1.0.1
 -------------
