@@ -193,6 +193,14 @@ in the model only costs margin.
 ``make signoff`` was not run again as a whole on f4726e1. The abstract is
 the only view that the commit changes, and sign-off does not read it.
 
+CI
+--
+
+``make ci CPUS=8-14 THREADS=7`` in a fresh clone of 50d6bea, started with
+an empty ``HOME`` while the release runs held the other cores, passed 4 of 4
+in 774 s. ``.ci/run`` itself in a fresh clone of f4726e1, from ``env -i``
+with an empty ``HOME``, passed 4 of 4 in 659 s.
+
 Not checked
 -----------
 
