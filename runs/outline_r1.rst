@@ -187,8 +187,11 @@ and the chip routing of both sets of views had 0 violations:
 The ECO's models show the APB input setup at ``apb_paddr[4]`` 10.39 ps
 more pessimistic than the flat view check, whose worst APB input path ends
 at ``u_apb.pending_sel_q[0]`` with 3,896.35 ps. On release 1.0.2's models
-the same group differs by 0.27 ps. The cause was not traced. Less slack
-in the model only costs margin.
+the same group differs by 0.27 ps. The model's setup time there, 719.87
+ps, is the fall table's entry at a 10 ps clock transition and a 0 ps data
+transition, inside the table, so the difference does not come from reading
+the table past its ends. The cause was not traced further. Less slack in
+the model only costs margin.
 
 ``make signoff`` was not run again as a whole on f4726e1. The abstract is
 the only view that the commit changes, and sign-off does not read it.
