@@ -133,11 +133,13 @@ The last three end with ``apb_pslverr`` high. An address whose bits [1:0] are
 not 0 maps nothing.
 
 Accesses that need clk_core (marked "core" below) take 6 to 12 pclk cycles,
-setup phase included. Right after configuration writes they take up to 17 at
-the rated clocks, because of the ordering given with the configuration
-registers below (five back-to-back SETTLE writes and then a FLAGS read take
-17). A core access that is still waiting when pclk sees clk_core enter reset
-ends at once, with ``apb_pslverr`` high.
+setup phase included. They wait until every configuration copy on its way to
+clk_core has arrived (see the configuration registers below). Right after
+configuration writes they take up to 17 at the rated clocks (five back-to-back
+SETTLE writes and then a FLAGS read take 17). Right after rst_core_n ends,
+when every copy is sent again, they take up to 13, and up to 19 behind
+configuration writes. A core access that is still waiting when pclk sees
+clk_core enter reset ends at once, with ``apb_pslverr`` high.
 
 Registers
 ---------
@@ -288,20 +290,21 @@ Byte addresses, 32-bit registers, reset values in hexadecimal.
      - band 1 term t at 0x180 + 4t
 
 Configuration registers (ROWS to OPTIONS) are held in pclk and copied to
-clk_core staging registers after each write and after each end of
-rst_core_n. No core access, CTRL included, is passed to clk_core until every
-earlier configuration write has arrived there. The clk_core shadows load from
-the staging registers only when an iteration starts, so a write during an
-iteration takes effect at the next one. presetn alone returns the pclk copies
-to their reset values, but leaves the staging registers, the shadows and a
-running iteration untouched; the copies are not sent again until the next
-write. presetn's internal reset acts at the third pclk edge after presetn
-falls, and a copy leaves pclk two edges after the access phase of its write
-ends. A configuration write whose access phase ends at the second or third
-edge after presetn falls is therefore dropped, and the staging registers keep
-their earlier values. A write that ends earlier, or at the first edge after
-presetn falls, is copied. A copy waits for the one before it, so a write that
-closely follows another one can be dropped over a longer window.
+clk_core staging registers after each write and after each end of rst_core_n.
+No core access, CTRL included, is passed to clk_core until every earlier
+configuration write, and the copy sent after the end of rst_core_n, has
+arrived there. The clk_core shadows load from the staging registers only when
+an iteration starts, so a write during an iteration takes effect at the next
+one. presetn alone returns the pclk copies to their reset values, but leaves
+the staging registers, the shadows and a running iteration untouched; the
+copies are not sent again until the next write. presetn's internal reset acts
+at the third pclk edge after presetn falls, and a copy leaves pclk two edges
+after the access phase of its write ends. A configuration write whose access
+phase ends at the second or third edge after presetn falls is therefore
+dropped, and the staging registers keep their earlier values. A write that
+ends earlier, or at the first edge after presetn falls, is copied. A copy
+waits for the one before it, so a write that closely follows another one can
+be dropped over a longer window.
 
 Fault interrupt
 ---------------
