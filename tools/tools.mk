@@ -12,6 +12,8 @@ PIN = taskset -c $(CPUS)
 
 SYNTH = SYNTH_THREADS=$(THREADS) ROT_CELLS=$(ROT_CELLS) $(PIN) $(SYNTH_TOOL) tools/synth.tcl
 PNR = BUILD=$(BUILD) THREADS=$(THREADS) $(PIN) $(PNR_TOOL) -exit
+# Timer settings of the timing model sessions (flow/timing_model.tcl).
+MODEL_SETTINGS = tools/timing_model.tcl
 REFERENCE = $(SYNTH_TOOL) ref --top $(TOP) --remove-port scan_out -G ROT_CELLS=$(ROT_CELLS)
 EQUIV = $(PIN) $(EQUIV_TOOL) --config
 
