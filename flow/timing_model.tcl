@@ -43,6 +43,9 @@ set ::clock_tree_built 1
 read_sdc $views/func_model.sdc
 set_propagated_clock [all_clocks]
 
+# The timer settings that the model needs to time cells as sign-off does.
+source $::env(MODEL_SETTINGS)
+
 # CHECKS
 file mkdir $views/reports
 report_checks -path_delay max -group_path_count 10 -format end > $views/reports/setup_$corner.txt

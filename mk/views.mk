@@ -50,9 +50,10 @@ $(VIEW_SPEF) &: $(FINAL)/$(TOP).def flow/handoff_spef.tcl
 
 # Each corner runs in a session of its own with only its own Liberty read,
 # and the model carries the hand-off SPEF of that corner.
-$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/func_model.sdc flow/timing_model.tcl
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb $(VIEWS)/$(TOP)_%.spef $(VIEWS)/func_model.sdc flow/timing_model.tcl \
+        $(MODEL_SETTINGS)
 	@mkdir -p $(@D) $(LOGS)
-	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { rm -f $@; exit 1; }
+	$(VIEW_ENV) CORNER=$* MODEL_SETTINGS=$(MODEL_SETTINGS) $(PNR) flow/timing_model.tcl > $(LOGS)/timing_model_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 # CONSTRAINTS AND PIN ORDER
 # The hand-off SDC of each mode is written from the final layout with every
