@@ -16,25 +16,66 @@ set_voltage_domain -power VDD -ground VSS
 
 # BUMPS
 # The chip lands a VDD and a VSS bump every 50 um each way, VSS offset by
-# half a pitch in both directions, each on a 16 um pad of M9. A pad must lie
-# inside the core, and the pattern is centred on the core, so that the
-# outermost bumps of both rails stand equally far from the edges.
+# half a pitch in both directions, each on a 16 um pad of M9 that must lie
+# inside the core. Rows and columns of the two nets alternate every 25 um,
+# as many as fit, so VDD can have one row or column more than VSS. The rows
+# are centred on the core.
 set bump_pitch 50.0
 set bump_shift [expr {$bump_pitch / 2}]
 set pad_size 16.0
 set strap_width 1.6
-proc bump_origin {length} {
-    global bump_pitch bump_shift pad_size
-    set count [expr {int(floor(($length - $pad_size - $bump_shift) / $bump_pitch)) + 1}]
-    set span [expr {$bump_shift + ($count - 1) * $bump_pitch}]
-    return [expr {round(100.0 * ($length - $span) / 2) / 100.0}]
+proc bump_slots {length} {
+    global bump_shift pad_size
+    return [expr {int(floor(($length - $pad_size) / $bump_shift + 1e-6)) + 1}]
 }
-set bump_x [bump_origin [expr {$x1 - $x0}]]
-set bump_y [bump_origin [expr {$y1 - $y0}]]
+set rows [bump_slots [expr {$y1 - $y0}]]
+set columns [bump_slots [expr {$x1 - $x0}]]
+set bump_y [expr {round(100.0 * ($y1 - $y0 - ($rows - 1) * $bump_shift) / 2) / 100.0}]
+
+# The R RAMs draw the densest current, so the columns are set, within the
+# room that the pads leave, where the farthest edge of any R RAM stands
+# nearest to a column of each net.
+set r_rams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    lappend r_rams [list [expr {[$box xMin] / double($dbu) - $x0}] [expr {[$box xMax] / double($dbu) - $x0}]]
+}
+if {[llength $r_rams] == 0} { error "no R RAM found to set the bump columns" }
+proc ram_reach {origin} {
+    global r_rams columns bump_shift
+    set reach 0.0
+    foreach ram $r_rams {
+        lassign $ram left right
+        foreach parity {0 1} {
+            set nearest ""
+            for {set slot $parity} {$slot < $columns} {incr slot 2} {
+                set x [expr {$origin + $slot * $bump_shift}]
+                set distance [expr {max(abs($x - $left), abs($x - $right))}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+            set reach [expr {max($reach, $nearest)}]
+        }
+    }
+    return $reach
+}
+set x_room [expr {int(floor(100.0 * ($x1 - $x0 - $pad_size - ($columns - 1) * $bump_shift) + 1e-6))}]
+set bump_x ""
+for {set step 0} {$step <= $x_room} {incr step} {
+    set origin [expr {$pad_size / 2 + $step / 100.0}]
+    set reach [ram_reach $origin]
+    if {$bump_x eq "" || $reach < $best_reach - 1e-6} {
+        set bump_x $origin
+        set best_reach $reach
+    }
+}
+puts [format "bumps: %d rows from %.2f um, %d columns from %.2f um, R RAMs within %.2f um of a column of each net" \
+    $rows $bump_y $columns $bump_x $best_reach]
+
 set bumps {}
 foreach {net shift} [list VDD 0.0 VSS $bump_shift] {
-    for {set x [expr {$x0 + $bump_x + $shift}]} {$x + $pad_size / 2 <= $x1} {set x [expr {$x + $bump_pitch}]} {
-        for {set y [expr {$y0 + $bump_y + $shift}]} {$y + $pad_size / 2 <= $y1} {set y [expr {$y + $bump_pitch}]} {
+    for {set x [expr {$x0 + $bump_x + $shift}]} {$x + $pad_size / 2 <= $x1 + 1e-6} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$y0 + $bump_y + $shift}]} {$y + $pad_size / 2 <= $y1 + 1e-6} {set y [expr {$y + $bump_pitch}]} {
             lappend bumps $net $x $y
         }
     }

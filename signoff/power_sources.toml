@@ -1,4 +1,4 @@
 # Written by flow/pdn.tcl from the bump pattern of the power grid.
 [power]
-sources.VDD = [["M9", 8.530, 16.550], ["M9", 8.530, 19.550], ["M9", 8.530, 22.550], ["M9", 8.530, 25.550], ["M9", 8.530, 28.550], ["M9", 12.530, 16.550], ["M9", 12.530, 19.550], ["M9", 12.530, 22.550], ["M9", 12.530, 25.550], ["M9", 12.530, 28.550], ["M9", 16.530, 16.550], ["M9", 16.530, 19.550], ["M9", 16.530, 22.550], ["M9", 16.530, 25.550], ["M9", 16.530, 28.550], ["M9", 20.530, 16.550], ["M9", 20.530, 19.550], ["M9", 20.530, 22.550], ["M9", 20.530, 25.550], ["M9", 20.530, 28.550], ["M9", 8.530, 66.550], ["M9", 8.530, 69.550], ["M9", 8.530, 72.550], ["M9", 8.530, 75.550], ["M9", 8.530, 78.550], ["M9", 12.530, 66.550], ["M9", 12.530, 69.550], ["M9", 12.530, 72.550], ["M9", 12.530, 75.550], ["M9", 12.530, 78.550], ["M9", 16.530, 66.550], ["M9", 16.530, 69.550], ["M9", 16.530, 72.550], ["M9", 16.530, 75.550], ["M9", 16.530, 78.550], ["M9", 20.530, 66.550], ["M9", 20.530, 69.550], ["M9", 20.530, 72.550], ["M9", 20.530, 75.550], ["M9", 20.530, 78.550], ["M9", 8.530, 116.550], ["M9", 8.530, 119.550], ["M9", 8.530, 122.550], ["M9", 8.530, 125.550], ["M9", 8.530, 128.550], ["M9", 12.530, 116.550], ["M9", 12.530, 119.550], ["M9", 12.530, 122.550], ["M9", 12.530, 125.550], ["M9", 12.530, 128.550], ["M9", 16.530, 116.550], ["M9", 16.530, 119.550], ["M9", 16.530, 122.550], ["M9", 16.530, 125.550], ["M9", 16.530, 128.550], ["M9", 20.530, 116.550], ["M9", 20.530, 119.550], ["M9", 20.530, 122.550], ["M9", 20.530, 125.550], ["M9", 20.530, 128.550], ["M9", 58.530, 16.550], ["M9", 58.530, 19.550], ["M9", 58.530, 22.550], ["M9", 58.530, 25.550], ["M9", 58.530, 28.550], ["M9", 62.530, 16.550], ["M9", 62.530, 19.550], ["M9", 62.530, 22.550], ["M9", 62.530, 25.550], ["M9", 62.530, 28.550], ["M9", 66.530, 16.550], ["M9", 66.530, 19.550], ["M9", 66.530, 22.550], ["M9", 66.530, 25.550], ["M9", 66.530, 28.550], ["M9", 70.530, 16.550], ["M9", 70.530, 19.550], ["M9", 70.530, 22.550], ["M9", 70.530, 25.550], ["M9", 70.530, 28.550], ["M9", 58.530, 66.550], ["M9", 58.530, 69.550], ["M9", 58.530, 72.550], ["M9", 58.530, 75.550], ["M9", 58.530, 78.550], ["M9", 62.530, 66.550], ["M9", 62.530, 69.550], ["M9", 62.530, 72.550], ["M9", 62.530, 75.550], ["M9", 62.530, 78.550], ["M9", 66.530, 66.550], ["M9", 66.530, 69.550], ["M9", 66.530, 72.550], ["M9", 66.530, 75.550], ["M9", 66.530, 78.550], ["M9", 70.530, 66.550], ["M9", 70.530, 69.550], ["M9", 70.530, 72.550], ["M9", 70.530, 75.550], ["M9", 70.530, 78.550], ["M9", 58.530, 116.550], ["M9", 58.530, 119.550], ["M9", 58.530, 122.550], ["M9", 58.530, 125.550], ["M9", 58.530, 128.550], ["M9", 62.530, 116.550], ["M9", 62.530, 119.550], ["M9", 62.530, 122.550], ["M9", 62.530, 125.550], ["M9", 62.530, 128.550], ["M9", 66.530, 116.550], ["M9", 66.530, 119.550], ["M9", 66.530, 122.550], ["M9", 66.530, 125.550], ["M9", 66.530, 128.550], ["M9", 70.530, 116.550], ["M9", 70.530, 119.550], ["M9", 70.530, 122.550], ["M9", 70.530, 125.550], ["M9", 70.530, 128.550], ["M9", 108.530, 16.550], ["M9", 108.530, 19.550], ["M9", 108.530, 22.550], ["M9", 108.530, 25.550], ["M9", 108.530, 28.550], ["M9", 112.530, 16.550], ["M9", 112.530, 19.550], ["M9", 112.530, 22.550], ["M9", 112.530, 25.550], ["M9", 112.530, 28.550], ["M9", 116.530, 16.550], ["M9", 116.530, 19.550], ["M9", 116.530, 22.550], ["M9", 116.530, 25.550], ["M9", 116.530, 28.550], ["M9", 120.530, 16.550], ["M9", 120.530, 19.550], ["M9", 120.530, 22.550], ["M9", 120.530, 25.550], ["M9", 120.530, 28.550], ["M9", 108.530, 66.550], ["M9", 108.530, 69.550], ["M9", 108.530, 72.550], ["M9", 108.530, 75.550], ["M9", 108.530, 78.550], ["M9", 112.530, 66.550], ["M9", 112.530, 69.550], ["M9", 112.530, 72.550], ["M9", 112.530, 75.550], ["M9", 112.530, 78.550], ["M9", 116.530, 66.550], ["M9", 116.530, 69.550], ["M9", 116.530, 72.550], ["M9", 116.530, 75.550], ["M9", 116.530, 78.550], ["M9", 120.530, 66.550], ["M9", 120.530, 69.550], ["M9", 120.530, 72.550], ["M9", 120.530, 75.550], ["M9", 120.530, 78.550], ["M9", 108.530, 116.550], ["M9", 108.530, 119.550], ["M9", 108.530, 122.550], ["M9", 108.530, 125.550], ["M9", 108.530, 128.550], ["M9", 112.530, 116.550], ["M9", 112.530, 119.550], ["M9", 112.530, 122.550], ["M9", 112.530, 125.550], ["M9", 112.530, 128.550], ["M9", 116.530, 116.550], ["M9", 116.530, 119.550], ["M9", 116.530, 122.550], ["M9", 116.530, 125.550], ["M9", 116.530, 128.550], ["M9", 120.530, 116.550], ["M9", 120.530, 119.550], ["M9", 120.530, 122.550], ["M9", 120.530, 125.550], ["M9", 120.530, 128.550], ["M9", 158.530, 16.550], ["M9", 158.530, 19.550], ["M9", 158.530, 22.550], ["M9", 158.530, 25.550], ["M9", 158.530, 28.550], ["M9", 162.530, 16.550], ["M9", 162.530, 19.550], ["M9", 162.530, 22.550], ["M9", 162.530, 25.550], ["M9", 162.530, 28.550], ["M9", 166.530, 16.550], ["M9", 166.530, 19.550], ["M9", 166.530, 22.550], ["M9", 166.530, 25.550], ["M9", 166.530, 28.550], ["M9", 170.530, 16.550], ["M9", 170.530, 19.550], ["M9", 170.530, 22.550], ["M9", 170.530, 25.550], ["M9", 170.530, 28.550], ["M9", 158.530, 66.550], ["M9", 158.530, 69.550], ["M9", 158.530, 72.550], ["M9", 158.530, 75.550], ["M9", 158.530, 78.550], ["M9", 162.530, 66.550], ["M9", 162.530, 69.550], ["M9", 162.530, 72.550], ["M9", 162.530, 75.550], ["M9", 162.530, 78.550], ["M9", 166.530, 66.550], ["M9", 166.530, 69.550], ["M9", 166.530, 72.550], ["M9", 166.530, 75.550], ["M9", 166.530, 78.550], ["M9", 170.530, 66.550], ["M9", 170.530, 69.550], ["M9", 170.530, 72.550], ["M9", 170.530, 75.550], ["M9", 170.530, 78.550], ["M9", 158.530, 116.550], ["M9", 158.530, 119.550], ["M9", 158.530, 122.550], ["M9", 158.530, 125.550], ["M9", 158.530, 128.550], ["M9", 162.530, 116.550], ["M9", 162.530, 119.550], ["M9", 162.530, 122.550], ["M9", 162.530, 125.550], ["M9", 162.530, 128.550], ["M9", 166.530, 116.550], ["M9", 166.530, 119.550], ["M9", 166.530, 122.550], ["M9", 166.530, 125.550], ["M9", 166.530, 128.550], ["M9", 170.530, 116.550], ["M9", 170.530, 119.550], ["M9", 170.530, 122.550], ["M9", 170.530, 125.550], ["M9", 170.530, 128.550], ["M9", 208.530, 16.550], ["M9", 208.530, 19.550], ["M9", 208.530, 22.550], ["M9", 208.530, 25.550], ["M9", 208.530, 28.550], ["M9", 212.530, 16.550], ["M9", 212.530, 19.550], ["M9", 212.530, 22.550], ["M9", 212.530, 25.550], ["M9", 212.530, 28.550], ["M9", 216.530, 16.550], ["M9", 216.530, 19.550], ["M9", 216.530, 22.550], ["M9", 216.530, 25.550], ["M9", 216.530, 28.550], ["M9", 220.530, 16.550], ["M9", 220.530, 19.550], ["M9", 220.530, 22.550], ["M9", 220.530, 25.550], ["M9", 220.530, 28.550], ["M9", 208.530, 66.550], ["M9", 208.530, 69.550], ["M9", 208.530, 72.550], ["M9", 208.530, 75.550], ["M9", 208.530, 78.550], ["M9", 212.530, 66.550], ["M9", 212.530, 69.550], ["M9", 212.530, 72.550], ["M9", 212.530, 75.550], ["M9", 212.530, 78.550], ["M9", 216.530, 66.550], ["M9", 216.530, 69.550], ["M9", 216.530, 72.550], ["M9", 216.530, 75.550], ["M9", 216.530, 78.550], ["M9", 220.530, 66.550], ["M9", 220.530, 69.550], ["M9", 220.530, 72.550], ["M9", 220.530, 75.550], ["M9", 220.530, 78.550], ["M9", 208.530, 116.550], ["M9", 208.530, 119.550], ["M9", 208.530, 122.550], ["M9", 208.530, 125.550], ["M9", 208.530, 128.550], ["M9", 212.530, 116.550], ["M9", 212.530, 119.550], ["M9", 212.530, 122.550], ["M9", 212.530, 125.550], ["M9", 212.530, 128.550], ["M9", 216.530, 116.550], ["M9", 216.530, 119.550], ["M9", 216.530, 122.550], ["M9", 216.530, 125.550], ["M9", 216.530, 128.550], ["M9", 220.530, 116.550], ["M9", 220.530, 119.550], ["M9", 220.530, 122.550], ["M9", 220.530, 125.550], ["M9", 220.530, 128.550]]
-sources.VSS = [["M9", 33.530, 41.550], ["M9", 33.530, 44.550], ["M9", 33.530, 47.550], ["M9", 33.530, 50.550], ["M9", 33.530, 53.550], ["M9", 37.530, 41.550], ["M9", 37.530, 44.550], ["M9", 37.530, 47.550], ["M9", 37.530, 50.550], ["M9", 37.530, 53.550], ["M9", 41.530, 41.550], ["M9", 41.530, 44.550], ["M9", 41.530, 47.550], ["M9", 41.530, 50.550], ["M9", 41.530, 53.550], ["M9", 45.530, 41.550], ["M9", 45.530, 44.550], ["M9", 45.530, 47.550], ["M9", 45.530, 50.550], ["M9", 45.530, 53.550], ["M9", 33.530, 91.550], ["M9", 33.530, 94.550], ["M9", 33.530, 97.550], ["M9", 33.530, 100.550], ["M9", 33.530, 103.550], ["M9", 37.530, 91.550], ["M9", 37.530, 94.550], ["M9", 37.530, 97.550], ["M9", 37.530, 100.550], ["M9", 37.530, 103.550], ["M9", 41.530, 91.550], ["M9", 41.530, 94.550], ["M9", 41.530, 97.550], ["M9", 41.530, 100.550], ["M9", 41.530, 103.550], ["M9", 45.530, 91.550], ["M9", 45.530, 94.550], ["M9", 45.530, 97.550], ["M9", 45.530, 100.550], ["M9", 45.530, 103.550], ["M9", 33.530, 141.550], ["M9", 33.530, 144.550], ["M9", 33.530, 147.550], ["M9", 33.530, 150.550], ["M9", 33.530, 153.550], ["M9", 37.530, 141.550], ["M9", 37.530, 144.550], ["M9", 37.530, 147.550], ["M9", 37.530, 150.550], ["M9", 37.530, 153.550], ["M9", 41.530, 141.550], ["M9", 41.530, 144.550], ["M9", 41.530, 147.550], ["M9", 41.530, 150.550], ["M9", 41.530, 153.550], ["M9", 45.530, 141.550], ["M9", 45.530, 144.550], ["M9", 45.530, 147.550], ["M9", 45.530, 150.550], ["M9", 45.530, 153.550], ["M9", 83.530, 41.550], ["M9", 83.530, 44.550], ["M9", 83.530, 47.550], ["M9", 83.530, 50.550], ["M9", 83.530, 53.550], ["M9", 87.530, 41.550], ["M9", 87.530, 44.550], ["M9", 87.530, 47.550], ["M9", 87.530, 50.550], ["M9", 87.530, 53.550], ["M9", 91.530, 41.550], ["M9", 91.530, 44.550], ["M9", 91.530, 47.550], ["M9", 91.530, 50.550], ["M9", 91.530, 53.550], ["M9", 95.530, 41.550], ["M9", 95.530, 44.550], ["M9", 95.530, 47.550], ["M9", 95.530, 50.550], ["M9", 95.530, 53.550], ["M9", 83.530, 91.550], ["M9", 83.530, 94.550], ["M9", 83.530, 97.550], ["M9", 83.530, 100.550], ["M9", 83.530, 103.550], ["M9", 87.530, 91.550], ["M9", 87.530, 94.550], ["M9", 87.530, 97.550], ["M9", 87.530, 100.550], ["M9", 87.530, 103.550], ["M9", 91.530, 91.550], ["M9", 91.530, 94.550], ["M9", 91.530, 97.550], ["M9", 91.530, 100.550], ["M9", 91.530, 103.550], ["M9", 95.530, 91.550], ["M9", 95.530, 94.550], ["M9", 95.530, 97.550], ["M9", 95.530, 100.550], ["M9", 95.530, 103.550], ["M9", 83.530, 141.550], ["M9", 83.530, 144.550], ["M9", 83.530, 147.550], ["M9", 83.530, 150.550], ["M9", 83.530, 153.550], ["M9", 87.530, 141.550], ["M9", 87.530, 144.550], ["M9", 87.530, 147.550], ["M9", 87.530, 150.550], ["M9", 87.530, 153.550], ["M9", 91.530, 141.550], ["M9", 91.530, 144.550], ["M9", 91.530, 147.550], ["M9", 91.530, 150.550], ["M9", 91.530, 153.550], ["M9", 95.530, 141.550], ["M9", 95.530, 144.550], ["M9", 95.530, 147.550], ["M9", 95.530, 150.550], ["M9", 95.530, 153.550], ["M9", 133.530, 41.550], ["M9", 133.530, 44.550], ["M9", 133.530, 47.550], ["M9", 133.530, 50.550], ["M9", 133.530, 53.550], ["M9", 137.530, 41.550], ["M9", 137.530, 44.550], ["M9", 137.530, 47.550], ["M9", 137.530, 50.550], ["M9", 137.530, 53.550], ["M9", 141.530, 41.550], ["M9", 141.530, 44.550], ["M9", 141.530, 47.550], ["M9", 141.530, 50.550], ["M9", 141.530, 53.550], ["M9", 145.530, 41.550], ["M9", 145.530, 44.550], ["M9", 145.530, 47.550], ["M9", 145.530, 50.550], ["M9", 145.530, 53.550], ["M9", 133.530, 91.550], ["M9", 133.530, 94.550], ["M9", 133.530, 97.550], ["M9", 133.530, 100.550], ["M9", 133.530, 103.550], ["M9", 137.530, 91.550], ["M9", 137.530, 94.550], ["M9", 137.530, 97.550], ["M9", 137.530, 100.550], ["M9", 137.530, 103.550], ["M9", 141.530, 91.550], ["M9", 141.530, 94.550], ["M9", 141.530, 97.550], ["M9", 141.530, 100.550], ["M9", 141.530, 103.550], ["M9", 145.530, 91.550], ["M9", 145.530, 94.550], ["M9", 145.530, 97.550], ["M9", 145.530, 100.550], ["M9", 145.530, 103.550], ["M9", 133.530, 141.550], ["M9", 133.530, 144.550], ["M9", 133.530, 147.550], ["M9", 133.530, 150.550], ["M9", 133.530, 153.550], ["M9", 137.530, 141.550], ["M9", 137.530, 144.550], ["M9", 137.530, 147.550], ["M9", 137.530, 150.550], ["M9", 137.530, 153.550], ["M9", 141.530, 141.550], ["M9", 141.530, 144.550], ["M9", 141.530, 147.550], ["M9", 141.530, 150.550], ["M9", 141.530, 153.550], ["M9", 145.530, 141.550], ["M9", 145.530, 144.550], ["M9", 145.530, 147.550], ["M9", 145.530, 150.550], ["M9", 145.530, 153.550], ["M9", 183.530, 41.550], ["M9", 183.530, 44.550], ["M9", 183.530, 47.550], ["M9", 183.530, 50.550], ["M9", 183.530, 53.550], ["M9", 187.530, 41.550], ["M9", 187.530, 44.550], ["M9", 187.530, 47.550], ["M9", 187.530, 50.550], ["M9", 187.530, 53.550], ["M9", 191.530, 41.550], ["M9", 191.530, 44.550], ["M9", 191.530, 47.550], ["M9", 191.530, 50.550], ["M9", 191.530, 53.550], ["M9", 195.530, 41.550], ["M9", 195.530, 44.550], ["M9", 195.530, 47.550], ["M9", 195.530, 50.550], ["M9", 195.530, 53.550], ["M9", 183.530, 91.550], ["M9", 183.530, 94.550], ["M9", 183.530, 97.550], ["M9", 183.530, 100.550], ["M9", 183.530, 103.550], ["M9", 187.530, 91.550], ["M9", 187.530, 94.550], ["M9", 187.530, 97.550], ["M9", 187.530, 100.550], ["M9", 187.530, 103.550], ["M9", 191.530, 91.550], ["M9", 191.530, 94.550], ["M9", 191.530, 97.550], ["M9", 191.530, 100.550], ["M9", 191.530, 103.550], ["M9", 195.530, 91.550], ["M9", 195.530, 94.550], ["M9", 195.530, 97.550], ["M9", 195.530, 100.550], ["M9", 195.530, 103.550], ["M9", 183.530, 141.550], ["M9", 183.530, 144.550], ["M9", 183.530, 147.550], ["M9", 183.530, 150.550], ["M9", 183.530, 153.550], ["M9", 187.530, 141.550], ["M9", 187.530, 144.550], ["M9", 187.530, 147.550], ["M9", 187.530, 150.550], ["M9", 187.530, 153.550], ["M9", 191.530, 141.550], ["M9", 191.530, 144.550], ["M9", 191.530, 147.550], ["M9", 191.530, 150.550], ["M9", 191.530, 153.550], ["M9", 195.530, 141.550], ["M9", 195.530, 144.550], ["M9", 195.530, 147.550], ["M9", 195.530, 150.550], ["M9", 195.530, 153.550], ["M9", 233.530, 41.550], ["M9", 233.530, 44.550], ["M9", 233.530, 47.550], ["M9", 233.530, 50.550], ["M9", 233.530, 53.550], ["M9", 237.530, 41.550], ["M9", 237.530, 44.550], ["M9", 237.530, 47.550], ["M9", 237.530, 50.550], ["M9", 237.530, 53.550], ["M9", 241.530, 41.550], ["M9", 241.530, 44.550], ["M9", 241.530, 47.550], ["M9", 241.530, 50.550], ["M9", 241.530, 53.550], ["M9", 245.530, 41.550], ["M9", 245.530, 44.550], ["M9", 245.530, 47.550], ["M9", 245.530, 50.550], ["M9", 245.530, 53.550], ["M9", 233.530, 91.550], ["M9", 233.530, 94.550], ["M9", 233.530, 97.550], ["M9", 233.530, 100.550], ["M9", 233.530, 103.550], ["M9", 237.530, 91.550], ["M9", 237.530, 94.550], ["M9", 237.530, 97.550], ["M9", 237.530, 100.550], ["M9", 237.530, 103.550], ["M9", 241.530, 91.550], ["M9", 241.530, 94.550], ["M9", 241.530, 97.550], ["M9", 241.530, 100.550], ["M9", 241.530, 103.550], ["M9", 245.530, 91.550], ["M9", 245.530, 94.550], ["M9", 245.530, 97.550], ["M9", 245.530, 100.550], ["M9", 245.530, 103.550], ["M9", 233.530, 141.550], ["M9", 233.530, 144.550], ["M9", 233.530, 147.550], ["M9", 233.530, 150.550], ["M9", 233.530, 153.550], ["M9", 237.530, 141.550], ["M9", 237.530, 144.550], ["M9", 237.530, 147.550], ["M9", 237.530, 150.550], ["M9", 237.530, 153.550], ["M9", 241.530, 141.550], ["M9", 241.530, 144.550], ["M9", 241.530, 147.550], ["M9", 241.530, 150.550], ["M9", 241.530, 153.550], ["M9", 245.530, 141.550], ["M9", 245.530, 144.550], ["M9", 245.530, 147.550], ["M9", 245.530, 150.550], ["M9", 245.530, 153.550]]
+sources.VDD = [["M9", 13.990, 4.050], ["M9", 13.990, 7.050], ["M9", 13.990, 10.050], ["M9", 13.990, 13.050], ["M9", 13.990, 16.050], ["M9", 17.990, 4.050], ["M9", 17.990, 7.050], ["M9", 17.990, 10.050], ["M9", 17.990, 13.050], ["M9", 17.990, 16.050], ["M9", 21.990, 4.050], ["M9", 21.990, 7.050], ["M9", 21.990, 10.050], ["M9", 21.990, 13.050], ["M9", 21.990, 16.050], ["M9", 25.990, 4.050], ["M9", 25.990, 7.050], ["M9", 25.990, 10.050], ["M9", 25.990, 13.050], ["M9", 25.990, 16.050], ["M9", 13.990, 54.050], ["M9", 13.990, 57.050], ["M9", 13.990, 60.050], ["M9", 13.990, 63.050], ["M9", 13.990, 66.050], ["M9", 17.990, 54.050], ["M9", 17.990, 57.050], ["M9", 17.990, 60.050], ["M9", 17.990, 63.050], ["M9", 17.990, 66.050], ["M9", 21.990, 54.050], ["M9", 21.990, 57.050], ["M9", 21.990, 60.050], ["M9", 21.990, 63.050], ["M9", 21.990, 66.050], ["M9", 25.990, 54.050], ["M9", 25.990, 57.050], ["M9", 25.990, 60.050], ["M9", 25.990, 63.050], ["M9", 25.990, 66.050], ["M9", 13.990, 104.050], ["M9", 13.990, 107.050], ["M9", 13.990, 110.050], ["M9", 13.990, 113.050], ["M9", 13.990, 116.050], ["M9", 17.990, 104.050], ["M9", 17.990, 107.050], ["M9", 17.990, 110.050], ["M9", 17.990, 113.050], ["M9", 17.990, 116.050], ["M9", 21.990, 104.050], ["M9", 21.990, 107.050], ["M9", 21.990, 110.050], ["M9", 21.990, 113.050], ["M9", 21.990, 116.050], ["M9", 25.990, 104.050], ["M9", 25.990, 107.050], ["M9", 25.990, 110.050], ["M9", 25.990, 113.050], ["M9", 25.990, 116.050], ["M9", 13.990, 154.050], ["M9", 13.990, 157.050], ["M9", 13.990, 160.050], ["M9", 13.990, 163.050], ["M9", 13.990, 166.050], ["M9", 17.990, 154.050], ["M9", 17.990, 157.050], ["M9", 17.990, 160.050], ["M9", 17.990, 163.050], ["M9", 17.990, 166.050], ["M9", 21.990, 154.050], ["M9", 21.990, 157.050], ["M9", 21.990, 160.050], ["M9", 21.990, 163.050], ["M9", 21.990, 166.050], ["M9", 25.990, 154.050], ["M9", 25.990, 157.050], ["M9", 25.990, 160.050], ["M9", 25.990, 163.050], ["M9", 25.990, 166.050], ["M9", 63.990, 4.050], ["M9", 63.990, 7.050], ["M9", 63.990, 10.050], ["M9", 63.990, 13.050], ["M9", 63.990, 16.050], ["M9", 67.990, 4.050], ["M9", 67.990, 7.050], ["M9", 67.990, 10.050], ["M9", 67.990, 13.050], ["M9", 67.990, 16.050], ["M9", 71.990, 4.050], ["M9", 71.990, 7.050], ["M9", 71.990, 10.050], ["M9", 71.990, 13.050], ["M9", 71.990, 16.050], ["M9", 75.990, 4.050], ["M9", 75.990, 7.050], ["M9", 75.990, 10.050], ["M9", 75.990, 13.050], ["M9", 75.990, 16.050], ["M9", 63.990, 54.050], ["M9", 63.990, 57.050], ["M9", 63.990, 60.050], ["M9", 63.990, 63.050], ["M9", 63.990, 66.050], ["M9", 67.990, 54.050], ["M9", 67.990, 57.050], ["M9", 67.990, 60.050], ["M9", 67.990, 63.050], ["M9", 67.990, 66.050], ["M9", 71.990, 54.050], ["M9", 71.990, 57.050], ["M9", 71.990, 60.050], ["M9", 71.990, 63.050], ["M9", 71.990, 66.050], ["M9", 75.990, 54.050], ["M9", 75.990, 57.050], ["M9", 75.990, 60.050], ["M9", 75.990, 63.050], ["M9", 75.990, 66.050], ["M9", 63.990, 104.050], ["M9", 63.990, 107.050], ["M9", 63.990, 110.050], ["M9", 63.990, 113.050], ["M9", 63.990, 116.050], ["M9", 67.990, 104.050], ["M9", 67.990, 107.050], ["M9", 67.990, 110.050], ["M9", 67.990, 113.050], ["M9", 67.990, 116.050], ["M9", 71.990, 104.050], ["M9", 71.990, 107.050], ["M9", 71.990, 110.050], ["M9", 71.990, 113.050], ["M9", 71.990, 116.050], ["M9", 75.990, 104.050], ["M9", 75.990, 107.050], ["M9", 75.990, 110.050], ["M9", 75.990, 113.050], ["M9", 75.990, 116.050], ["M9", 63.990, 154.050], ["M9", 63.990, 157.050], ["M9", 63.990, 160.050], ["M9", 63.990, 163.050], ["M9", 63.990, 166.050], ["M9", 67.990, 154.050], ["M9", 67.990, 157.050], ["M9", 67.990, 160.050], ["M9", 67.990, 163.050], ["M9", 67.990, 166.050], ["M9", 71.990, 154.050], ["M9", 71.990, 157.050], ["M9", 71.990, 160.050], ["M9", 71.990, 163.050], ["M9", 71.990, 166.050], ["M9", 75.990, 154.050], ["M9", 75.990, 157.050], ["M9", 75.990, 160.050], ["M9", 75.990, 163.050], ["M9", 75.990, 166.050], ["M9", 113.990, 4.050], ["M9", 113.990, 7.050], ["M9", 113.990, 10.050], ["M9", 113.990, 13.050], ["M9", 113.990, 16.050], ["M9", 117.990, 4.050], ["M9", 117.990, 7.050], ["M9", 117.990, 10.050], ["M9", 117.990, 13.050], ["M9", 117.990, 16.050], ["M9", 121.990, 4.050], ["M9", 121.990, 7.050], ["M9", 121.990, 10.050], ["M9", 121.990, 13.050], ["M9", 121.990, 16.050], ["M9", 125.990, 4.050], ["M9", 125.990, 7.050], ["M9", 125.990, 10.050], ["M9", 125.990, 13.050], ["M9", 125.990, 16.050], ["M9", 113.990, 54.050], ["M9", 113.990, 57.050], ["M9", 113.990, 60.050], ["M9", 113.990, 63.050], ["M9", 113.990, 66.050], ["M9", 117.990, 54.050], ["M9", 117.990, 57.050], ["M9", 117.990, 60.050], ["M9", 117.990, 63.050], ["M9", 117.990, 66.050], ["M9", 121.990, 54.050], ["M9", 121.990, 57.050], ["M9", 121.990, 60.050], ["M9", 121.990, 63.050], ["M9", 121.990, 66.050], ["M9", 125.990, 54.050], ["M9", 125.990, 57.050], ["M9", 125.990, 60.050], ["M9", 125.990, 63.050], ["M9", 125.990, 66.050], ["M9", 113.990, 104.050], ["M9", 113.990, 107.050], ["M9", 113.990, 110.050], ["M9", 113.990, 113.050], ["M9", 113.990, 116.050], ["M9", 117.990, 104.050], ["M9", 117.990, 107.050], ["M9", 117.990, 110.050], ["M9", 117.990, 113.050], ["M9", 117.990, 116.050], ["M9", 121.990, 104.050], ["M9", 121.990, 107.050], ["M9", 121.990, 110.050], ["M9", 121.990, 113.050], ["M9", 121.990, 116.050], ["M9", 125.990, 104.050], ["M9", 125.990, 107.050], ["M9", 125.990, 110.050], ["M9", 125.990, 113.050], ["M9", 125.990, 116.050], ["M9", 113.990, 154.050], ["M9", 113.990, 157.050], ["M9", 113.990, 160.050], ["M9", 113.990, 163.050], ["M9", 113.990, 166.050], ["M9", 117.990, 154.050], ["M9", 117.990, 157.050], ["M9", 117.990, 160.050], ["M9", 117.990, 163.050], ["M9", 117.990, 166.050], ["M9", 121.990, 154.050], ["M9", 121.990, 157.050], ["M9", 121.990, 160.050], ["M9", 121.990, 163.050], ["M9", 121.990, 166.050], ["M9", 125.990, 154.050], ["M9", 125.990, 157.050], ["M9", 125.990, 160.050], ["M9", 125.990, 163.050], ["M9", 125.990, 166.050], ["M9", 163.990, 4.050], ["M9", 163.990, 7.050], ["M9", 163.990, 10.050], ["M9", 163.990, 13.050], ["M9", 163.990, 16.050], ["M9", 167.990, 4.050], ["M9", 167.990, 7.050], ["M9", 167.990, 10.050], ["M9", 167.990, 13.050], ["M9", 167.990, 16.050], ["M9", 171.990, 4.050], ["M9", 171.990, 7.050], ["M9", 171.990, 10.050], ["M9", 171.990, 13.050], ["M9", 171.990, 16.050], ["M9", 175.990, 4.050], ["M9", 175.990, 7.050], ["M9", 175.990, 10.050], ["M9", 175.990, 13.050], ["M9", 175.990, 16.050], ["M9", 163.990, 54.050], ["M9", 163.990, 57.050], ["M9", 163.990, 60.050], ["M9", 163.990, 63.050], ["M9", 163.990, 66.050], ["M9", 167.990, 54.050], ["M9", 167.990, 57.050], ["M9", 167.990, 60.050], ["M9", 167.990, 63.050], ["M9", 167.990, 66.050], ["M9", 171.990, 54.050], ["M9", 171.990, 57.050], ["M9", 171.990, 60.050], ["M9", 171.990, 63.050], ["M9", 171.990, 66.050], ["M9", 175.990, 54.050], ["M9", 175.990, 57.050], ["M9", 175.990, 60.050], ["M9", 175.990, 63.050], ["M9", 175.990, 66.050], ["M9", 163.990, 104.050], ["M9", 163.990, 107.050], ["M9", 163.990, 110.050], ["M9", 163.990, 113.050], ["M9", 163.990, 116.050], ["M9", 167.990, 104.050], ["M9", 167.990, 107.050], ["M9", 167.990, 110.050], ["M9", 167.990, 113.050], ["M9", 167.990, 116.050], ["M9", 171.990, 104.050], ["M9", 171.990, 107.050], ["M9", 171.990, 110.050], ["M9", 171.990, 113.050], ["M9", 171.990, 116.050], ["M9", 175.990, 104.050], ["M9", 175.990, 107.050], ["M9", 175.990, 110.050], ["M9", 175.990, 113.050], ["M9", 175.990, 116.050], ["M9", 163.990, 154.050], ["M9", 163.990, 157.050], ["M9", 163.990, 160.050], ["M9", 163.990, 163.050], ["M9", 163.990, 166.050], ["M9", 167.990, 154.050], ["M9", 167.990, 157.050], ["M9", 167.990, 160.050], ["M9", 167.990, 163.050], ["M9", 167.990, 166.050], ["M9", 171.990, 154.050], ["M9", 171.990, 157.050], ["M9", 171.990, 160.050], ["M9", 171.990, 163.050], ["M9", 171.990, 166.050], ["M9", 175.990, 154.050], ["M9", 175.990, 157.050], ["M9", 175.990, 160.050], ["M9", 175.990, 163.050], ["M9", 175.990, 166.050], ["M9", 213.990, 4.050], ["M9", 213.990, 7.050], ["M9", 213.990, 10.050], ["M9", 213.990, 13.050], ["M9", 213.990, 16.050], ["M9", 217.990, 4.050], ["M9", 217.990, 7.050], ["M9", 217.990, 10.050], ["M9", 217.990, 13.050], ["M9", 217.990, 16.050], ["M9", 221.990, 4.050], ["M9", 221.990, 7.050], ["M9", 221.990, 10.050], ["M9", 221.990, 13.050], ["M9", 221.990, 16.050], ["M9", 225.990, 4.050], ["M9", 225.990, 7.050], ["M9", 225.990, 10.050], ["M9", 225.990, 13.050], ["M9", 225.990, 16.050], ["M9", 213.990, 54.050], ["M9", 213.990, 57.050], ["M9", 213.990, 60.050], ["M9", 213.990, 63.050], ["M9", 213.990, 66.050], ["M9", 217.990, 54.050], ["M9", 217.990, 57.050], ["M9", 217.990, 60.050], ["M9", 217.990, 63.050], ["M9", 217.990, 66.050], ["M9", 221.990, 54.050], ["M9", 221.990, 57.050], ["M9", 221.990, 60.050], ["M9", 221.990, 63.050], ["M9", 221.990, 66.050], ["M9", 225.990, 54.050], ["M9", 225.990, 57.050], ["M9", 225.990, 60.050], ["M9", 225.990, 63.050], ["M9", 225.990, 66.050], ["M9", 213.990, 104.050], ["M9", 213.990, 107.050], ["M9", 213.990, 110.050], ["M9", 213.990, 113.050], ["M9", 213.990, 116.050], ["M9", 217.990, 104.050], ["M9", 217.990, 107.050], ["M9", 217.990, 110.050], ["M9", 217.990, 113.050], ["M9", 217.990, 116.050], ["M9", 221.990, 104.050], ["M9", 221.990, 107.050], ["M9", 221.990, 110.050], ["M9", 221.990, 113.050], ["M9", 221.990, 116.050], ["M9", 225.990, 104.050], ["M9", 225.990, 107.050], ["M9", 225.990, 110.050], ["M9", 225.990, 113.050], ["M9", 225.990, 116.050], ["M9", 213.990, 154.050], ["M9", 213.990, 157.050], ["M9", 213.990, 160.050], ["M9", 213.990, 163.050], ["M9", 213.990, 166.050], ["M9", 217.990, 154.050], ["M9", 217.990, 157.050], ["M9", 217.990, 160.050], ["M9", 217.990, 163.050], ["M9", 217.990, 166.050], ["M9", 221.990, 154.050], ["M9", 221.990, 157.050], ["M9", 221.990, 160.050], ["M9", 221.990, 163.050], ["M9", 221.990, 166.050], ["M9", 225.990, 154.050], ["M9", 225.990, 157.050], ["M9", 225.990, 160.050], ["M9", 225.990, 163.050], ["M9", 225.990, 166.050]]
+sources.VSS = [["M9", 38.990, 29.050], ["M9", 38.990, 32.050], ["M9", 38.990, 35.050], ["M9", 38.990, 38.050], ["M9", 38.990, 41.050], ["M9", 42.990, 29.050], ["M9", 42.990, 32.050], ["M9", 42.990, 35.050], ["M9", 42.990, 38.050], ["M9", 42.990, 41.050], ["M9", 46.990, 29.050], ["M9", 46.990, 32.050], ["M9", 46.990, 35.050], ["M9", 46.990, 38.050], ["M9", 46.990, 41.050], ["M9", 50.990, 29.050], ["M9", 50.990, 32.050], ["M9", 50.990, 35.050], ["M9", 50.990, 38.050], ["M9", 50.990, 41.050], ["M9", 38.990, 79.050], ["M9", 38.990, 82.050], ["M9", 38.990, 85.050], ["M9", 38.990, 88.050], ["M9", 38.990, 91.050], ["M9", 42.990, 79.050], ["M9", 42.990, 82.050], ["M9", 42.990, 85.050], ["M9", 42.990, 88.050], ["M9", 42.990, 91.050], ["M9", 46.990, 79.050], ["M9", 46.990, 82.050], ["M9", 46.990, 85.050], ["M9", 46.990, 88.050], ["M9", 46.990, 91.050], ["M9", 50.990, 79.050], ["M9", 50.990, 82.050], ["M9", 50.990, 85.050], ["M9", 50.990, 88.050], ["M9", 50.990, 91.050], ["M9", 38.990, 129.050], ["M9", 38.990, 132.050], ["M9", 38.990, 135.050], ["M9", 38.990, 138.050], ["M9", 38.990, 141.050], ["M9", 42.990, 129.050], ["M9", 42.990, 132.050], ["M9", 42.990, 135.050], ["M9", 42.990, 138.050], ["M9", 42.990, 141.050], ["M9", 46.990, 129.050], ["M9", 46.990, 132.050], ["M9", 46.990, 135.050], ["M9", 46.990, 138.050], ["M9", 46.990, 141.050], ["M9", 50.990, 129.050], ["M9", 50.990, 132.050], ["M9", 50.990, 135.050], ["M9", 50.990, 138.050], ["M9", 50.990, 141.050], ["M9", 88.990, 29.050], ["M9", 88.990, 32.050], ["M9", 88.990, 35.050], ["M9", 88.990, 38.050], ["M9", 88.990, 41.050], ["M9", 92.990, 29.050], ["M9", 92.990, 32.050], ["M9", 92.990, 35.050], ["M9", 92.990, 38.050], ["M9", 92.990, 41.050], ["M9", 96.990, 29.050], ["M9", 96.990, 32.050], ["M9", 96.990, 35.050], ["M9", 96.990, 38.050], ["M9", 96.990, 41.050], ["M9", 100.990, 29.050], ["M9", 100.990, 32.050], ["M9", 100.990, 35.050], ["M9", 100.990, 38.050], ["M9", 100.990, 41.050], ["M9", 88.990, 79.050], ["M9", 88.990, 82.050], ["M9", 88.990, 85.050], ["M9", 88.990, 88.050], ["M9", 88.990, 91.050], ["M9", 92.990, 79.050], ["M9", 92.990, 82.050], ["M9", 92.990, 85.050], ["M9", 92.990, 88.050], ["M9", 92.990, 91.050], ["M9", 96.990, 79.050], ["M9", 96.990, 82.050], ["M9", 96.990, 85.050], ["M9", 96.990, 88.050], ["M9", 96.990, 91.050], ["M9", 100.990, 79.050], ["M9", 100.990, 82.050], ["M9", 100.990, 85.050], ["M9", 100.990, 88.050], ["M9", 100.990, 91.050], ["M9", 88.990, 129.050], ["M9", 88.990, 132.050], ["M9", 88.990, 135.050], ["M9", 88.990, 138.050], ["M9", 88.990, 141.050], ["M9", 92.990, 129.050], ["M9", 92.990, 132.050], ["M9", 92.990, 135.050], ["M9", 92.990, 138.050], ["M9", 92.990, 141.050], ["M9", 96.990, 129.050], ["M9", 96.990, 132.050], ["M9", 96.990, 135.050], ["M9", 96.990, 138.050], ["M9", 96.990, 141.050], ["M9", 100.990, 129.050], ["M9", 100.990, 132.050], ["M9", 100.990, 135.050], ["M9", 100.990, 138.050], ["M9", 100.990, 141.050], ["M9", 138.990, 29.050], ["M9", 138.990, 32.050], ["M9", 138.990, 35.050], ["M9", 138.990, 38.050], ["M9", 138.990, 41.050], ["M9", 142.990, 29.050], ["M9", 142.990, 32.050], ["M9", 142.990, 35.050], ["M9", 142.990, 38.050], ["M9", 142.990, 41.050], ["M9", 146.990, 29.050], ["M9", 146.990, 32.050], ["M9", 146.990, 35.050], ["M9", 146.990, 38.050], ["M9", 146.990, 41.050], ["M9", 150.990, 29.050], ["M9", 150.990, 32.050], ["M9", 150.990, 35.050], ["M9", 150.990, 38.050], ["M9", 150.990, 41.050], ["M9", 138.990, 79.050], ["M9", 138.990, 82.050], ["M9", 138.990, 85.050], ["M9", 138.990, 88.050], ["M9", 138.990, 91.050], ["M9", 142.990, 79.050], ["M9", 142.990, 82.050], ["M9", 142.990, 85.050], ["M9", 142.990, 88.050], ["M9", 142.990, 91.050], ["M9", 146.990, 79.050], ["M9", 146.990, 82.050], ["M9", 146.990, 85.050], ["M9", 146.990, 88.050], ["M9", 146.990, 91.050], ["M9", 150.990, 79.050], ["M9", 150.990, 82.050], ["M9", 150.990, 85.050], ["M9", 150.990, 88.050], ["M9", 150.990, 91.050], ["M9", 138.990, 129.050], ["M9", 138.990, 132.050], ["M9", 138.990, 135.050], ["M9", 138.990, 138.050], ["M9", 138.990, 141.050], ["M9", 142.990, 129.050], ["M9", 142.990, 132.050], ["M9", 142.990, 135.050], ["M9", 142.990, 138.050], ["M9", 142.990, 141.050], ["M9", 146.990, 129.050], ["M9", 146.990, 132.050], ["M9", 146.990, 135.050], ["M9", 146.990, 138.050], ["M9", 146.990, 141.050], ["M9", 150.990, 129.050], ["M9", 150.990, 132.050], ["M9", 150.990, 135.050], ["M9", 150.990, 138.050], ["M9", 150.990, 141.050], ["M9", 188.990, 29.050], ["M9", 188.990, 32.050], ["M9", 188.990, 35.050], ["M9", 188.990, 38.050], ["M9", 188.990, 41.050], ["M9", 192.990, 29.050], ["M9", 192.990, 32.050], ["M9", 192.990, 35.050], ["M9", 192.990, 38.050], ["M9", 192.990, 41.050], ["M9", 196.990, 29.050], ["M9", 196.990, 32.050], ["M9", 196.990, 35.050], ["M9", 196.990, 38.050], ["M9", 196.990, 41.050], ["M9", 200.990, 29.050], ["M9", 200.990, 32.050], ["M9", 200.990, 35.050], ["M9", 200.990, 38.050], ["M9", 200.990, 41.050], ["M9", 188.990, 79.050], ["M9", 188.990, 82.050], ["M9", 188.990, 85.050], ["M9", 188.990, 88.050], ["M9", 188.990, 91.050], ["M9", 192.990, 79.050], ["M9", 192.990, 82.050], ["M9", 192.990, 85.050], ["M9", 192.990, 88.050], ["M9", 192.990, 91.050], ["M9", 196.990, 79.050], ["M9", 196.990, 82.050], ["M9", 196.990, 85.050], ["M9", 196.990, 88.050], ["M9", 196.990, 91.050], ["M9", 200.990, 79.050], ["M9", 200.990, 82.050], ["M9", 200.990, 85.050], ["M9", 200.990, 88.050], ["M9", 200.990, 91.050], ["M9", 188.990, 129.050], ["M9", 188.990, 132.050], ["M9", 188.990, 135.050], ["M9", 188.990, 138.050], ["M9", 188.990, 141.050], ["M9", 192.990, 129.050], ["M9", 192.990, 132.050], ["M9", 192.990, 135.050], ["M9", 192.990, 138.050], ["M9", 192.990, 141.050], ["M9", 196.990, 129.050], ["M9", 196.990, 132.050], ["M9", 196.990, 135.050], ["M9", 196.990, 138.050], ["M9", 196.990, 141.050], ["M9", 200.990, 129.050], ["M9", 200.990, 132.050], ["M9", 200.990, 135.050], ["M9", 200.990, 138.050], ["M9", 200.990, 141.050], ["M9", 238.990, 29.050], ["M9", 238.990, 32.050], ["M9", 238.990, 35.050], ["M9", 238.990, 38.050], ["M9", 238.990, 41.050], ["M9", 242.990, 29.050], ["M9", 242.990, 32.050], ["M9", 242.990, 35.050], ["M9", 242.990, 38.050], ["M9", 242.990, 41.050], ["M9", 246.990, 29.050], ["M9", 246.990, 32.050], ["M9", 246.990, 35.050], ["M9", 246.990, 38.050], ["M9", 246.990, 41.050], ["M9", 250.990, 29.050], ["M9", 250.990, 32.050], ["M9", 250.990, 35.050], ["M9", 250.990, 38.050], ["M9", 250.990, 41.050], ["M9", 238.990, 79.050], ["M9", 238.990, 82.050], ["M9", 238.990, 85.050], ["M9", 238.990, 88.050], ["M9", 238.990, 91.050], ["M9", 242.990, 79.050], ["M9", 242.990, 82.050], ["M9", 242.990, 85.050], ["M9", 242.990, 88.050], ["M9", 242.990, 91.050], ["M9", 246.990, 79.050], ["M9", 246.990, 82.050], ["M9", 246.990, 85.050], ["M9", 246.990, 88.050], ["M9", 246.990, 91.050], ["M9", 250.990, 79.050], ["M9", 250.990, 82.050], ["M9", 250.990, 85.050], ["M9", 250.990, 88.050], ["M9", 250.990, 91.050], ["M9", 238.990, 129.050], ["M9", 238.990, 132.050], ["M9", 238.990, 135.050], ["M9", 238.990, 138.050], ["M9", 238.990, 141.050], ["M9", 242.990, 129.050], ["M9", 242.990, 132.050], ["M9", 242.990, 135.050], ["M9", 242.990, 138.050], ["M9", 242.990, 141.050], ["M9", 246.990, 129.050], ["M9", 246.990, 132.050], ["M9", 246.990, 135.050], ["M9", 246.990, 138.050], ["M9", 246.990, 141.050], ["M9", 250.990, 129.050], ["M9", 250.990, 132.050], ["M9", 250.990, 135.050], ["M9", 250.990, 138.050], ["M9", 250.990, 141.050]]
