@@ -126,8 +126,15 @@ proc path_row {group end corner side} {
         lappend notes [format "port arrival %.0f ps" $first_arrival]
     } else {
         set launch [get_cells -of_objects $first]
-        set clock_pin [get_pins -of_objects $launch -filter "is_clock"]
-        if {[llength $clock_pin] != 1} { fail "[get_full_name $launch] has [llength $clock_pin] clock pins" }
+        # An R RAM has a read and a write clock: the launching one has the
+        # timing arc to the path's first pin.
+        set clock_pin {}
+        foreach pin [get_pins -of_objects $launch -filter "is_clock"] {
+            if {[llength [get_timing_edges -from $pin -to $first]]} { lappend clock_pin $pin }
+        }
+        if {[llength $clock_pin] != 1} {
+            fail "[get_full_name $launch] has [llength $clock_pin] clock pins with an arc to [get_full_name $first]"
+        }
         set reference [clock_arrival $clock_pin $corner $side [lindex $tag 3] [lindex $tag 4]]
         set launch_delay [expr {$first_arrival - $reference}]
         if {[is_macro $launch]} {
