@@ -107,6 +107,56 @@ foreach pattern {{(^|\n)\s*source\s} {at_mean_arrival} {mean_clock_arrival} {/op
     }
 }
 
+# NEAREST REFERENCE PINS
+# The helper names the register clock pin nearest the mean arrival at both
+# corners, but registers come in clusters, and on run outline_r2 none was
+# within 2.37 ps of the scan_clk mean at both. The pins that drive the
+# register clock nets are candidates too, and the hand-off SDC takes the
+# pin of all that is nearest, counted as the helper counts: the rising
+# edge, midway between early and late, against the mean at each corner.
+proc rising_midway {pin clock corner} {
+    with_output_to_variable report [list report_arrival -scene $corner $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+proc mean_offset {pin clock means} {
+    set offset 0.0
+    dict for {corner mean} $means {
+        set time [rising_midway $pin $clock $corner]
+        if {$time eq ""} { return "" }
+        set offset [expr {max($offset, abs($time - $mean))}]
+    }
+    return $offset
+}
+set drivers [dict create]
+foreach pin [all_registers -clock_pins] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] $driver
+        }
+    }
+}
+foreach {match clock pin_name} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    if {[info exists nearest($clock)]} continue
+    set means [dict create]
+    foreach corner $corners {
+        dict set means $corner [mean_clock_arrival $clock $corner]
+    }
+    set best $pin_name
+    set best_offset [mean_offset [get_pins [list $pin_name]] $clock $means]
+    dict for {name driver} $drivers {
+        set offset [mean_offset $driver $clock $means]
+        if {$offset ne "" && $offset < $best_offset} {
+            set best $name
+            set best_offset $offset
+        }
+    }
+    set nearest($clock) $best
+    puts [format "%s reference: %s is %.2f ps from the mean, %s %.2f ps" $clock $pin_name \
+        [mean_offset [get_pins [list $pin_name]] $clock $means] $best $best_offset]
+    set text [string map [list "-reference_pin \[get_pins \{$pin_name\}\]" "-reference_pin \[get_pins \{$best\}\]"] $text]
+}
+
 # REFERENCE PINS
 # A reference pin that sees no rising edge of its clock leaves every port
 # delay on it untimed, without a warning, so each pin is checked here.
