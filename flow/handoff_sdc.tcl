@@ -107,54 +107,69 @@ foreach pattern {{(^|\n)\s*source\s} {at_mean_arrival} {mean_clock_arrival} {/op
     }
 }
 
-# NEAREST REFERENCE PINS
-# The helper names the register clock pin nearest the mean arrival at both
-# corners, but registers come in clusters, and on run outline_r2 none was
-# within 2.37 ps of the scan_clk mean at both. The pins that drive the
-# register clock nets are candidates too, and the hand-off SDC takes the
-# pin of all that is nearest, counted as the helper counts: the rising
-# edge, midway between early and late, against the mean at each corner.
-proc rising_midway {pin clock corner} {
-    with_output_to_variable report [list report_arrival -scene $corner $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $report -> early late]} { return "" }
-    return [expr {($early + $late) / 2.0}]
-}
-proc mean_offset {pin clock means} {
-    set offset 0.0
-    dict for {corner mean} $means {
-        set time [rising_midway $pin $clock $corner]
-        if {$time eq ""} { return "" }
-        set offset [expr {max($offset, abs($time - $mean))}]
+# REFERENCE PINS OF EACH SIDE
+# Sign-off times one corner a session, so its at_mean_arrival names the
+# register nearest the mean arrival at that corner. Here both corners are
+# loaded and one register must serve both, which on run outline_r2 left
+# scan_clk's 2.37 ps from the mean at FF. Where a delay is written apart for
+# -max and -min, the -max line, which setup at SS reads, takes the register
+# nearest the mean at SS, and the -min line that nearest at FF, each counted
+# as sign-off counts: the rising edge, midway between early and late.
+proc rising_midways {pin clock} {
+    set vertex [lindex [$pin vertices] 0]
+    set ends [dict create]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner name]} continue
+            if {$name ne $clock} continue
+            dict set ends $corner $side [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        }
+        $paths finish
     }
-    return $offset
-}
-set drivers [dict create]
-foreach pin [all_registers -clock_pins] {
-    foreach net [get_nets -quiet -of_objects $pin] {
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            dict set drivers [get_full_name $driver] $driver
+    set midways [dict create]
+    dict for {corner pair} $ends {
+        if {[dict exists $pair min] && [dict exists $pair max]} {
+            dict set midways $corner [expr {([dict get $pair min] + [dict get $pair max]) / 2.0}]
         }
     }
+    return $midways
 }
-foreach {match clock pin_name} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
-    if {[info exists nearest($clock)]} continue
-    set means [dict create]
-    foreach corner $corners {
-        dict set means $corner [mean_clock_arrival $clock $corner]
-    }
-    set best $pin_name
-    set best_offset [mean_offset [get_pins [list $pin_name]] $clock $means]
-    dict for {name driver} $drivers {
-        set offset [mean_offset $driver $clock $means]
-        if {$offset ne "" && $offset < $best_offset} {
-            set best $name
-            set best_offset $offset
+set side_corner {max ss min ff}
+set split_clocks {}
+foreach {match clock} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\] -m(?:ax|in) [^\n]*-reference_pin} $text] {
+    if {$clock ni $split_clocks} { lappend split_clocks $clock }
+}
+if {[llength $split_clocks]} {
+    sta::worst_slack_cmd max
+    set register_pins [all_registers -clock_pins]
+}
+foreach clock $split_clocks {
+    set best [dict create]
+    foreach {side corner} $side_corner {
+        set mean [mean_clock_arrival $clock $corner]
+        set found {}
+        foreach pin $register_pins {
+            set midways [rising_midways $pin $clock]
+            if {![dict exists $midways $corner]} continue
+            lappend found [list [expr {abs([dict get $midways $corner] - $mean)}] [get_full_name $pin]]
         }
+        if {![llength $found]} { error "no register sees a rising edge of $clock at $corner" }
+        lassign [lindex [lsort -real -index 0 [lsort -index 1 $found]] 0] offset name
+        dict set best $side $name
+        puts [format "%s -%s reference pin %s, %.2f ps from the mean at %s" $clock $side $name $offset $corner]
     }
-    set nearest($clock) $best
-    puts [format "%s reference: %s is %.2f ps from the mean, %s %.2f ps" $clock $pin_name \
-        [mean_offset [get_pins [list $pin_name]] $clock $means] $best $best_offset]
-    set text [string map [list "-reference_pin \[get_pins \{$pin_name\}\]" "-reference_pin \[get_pins \{$best\}\]"] $text]
+    set lines {}
+    foreach line [split $text "\n"] {
+        if {[string first "-clock \[get_clocks \{$clock\}\]" $line] >= 0
+                && [regexp { -(max|min) } $line -> side]
+                && [regexp {^(.*-reference_pin \[get_pins \{)[^\}]+(\}\].*)$} $line -> head tail]} {
+            set line "$head[dict get $best $side]$tail"
+        }
+        lappend lines $line
+    }
+    set text [join $lines "\n"]
 }
 
 # REFERENCE PINS
