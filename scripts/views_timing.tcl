@@ -135,16 +135,12 @@ foreach line $lines {
 # A port delay counts from one register's clock pin. Its arrival, midway
 # between early and late, is set against sign-off's mean register arrival.
 # Both ends are kept as well, since the chip check counts its port delays
-# from them. A delay written apart for -max and -min can name a register of
-# each side, and the session keeps those of the side that it times.
+# from them.
 set stream [open $sdc]
 set text [read $stream]
 close $stream
-set other_side [dict get {ss min ff max} $corner]
 set references {}
-foreach line [split $text "\n"] {
-    if {![regexp {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin_name]} continue
-    if {[regexp " -$other_side " $line]} continue
+foreach {match clock pin_name} [regexp -all -inline {\-clock \[get_clocks \{(\S+)\}\][^\n]*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
     dict set references $clock $pin_name 1
 }
 dict for {clock pins} $references {
