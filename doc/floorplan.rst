@@ -6,7 +6,7 @@ capture and residual RAMs in a band behind the west edge, where the feedback
 and reference data arrive, and the four R RAMs around the QR array in the
 east. All sizes below are computed by ``flow/floorplan.tcl`` and
 ``flow/pdn.tcl`` from the synthesized netlist, so they follow the netlist
-until the outline is frozen. The figures quoted are those of run ``outline_r1``
+until the outline is frozen. The figures quoted are those of run ``outline_r2``
 (``ROT_CELLS`` = 2).
 
 Size
@@ -164,7 +164,7 @@ The power grid stage then moves any south or north pin that lies within
 0.3 um of a 408 nm M5 strap along its edge, a track at a time, to the
 nearest place clear of the strap and one track from the next pin. The
 router cannot leave such a pin without breaking the wide strap's spacing.
-In run ``outline_r1`` it moved ``clk_tx`` by 0.58 um, ``scan_in[2]`` by
+In run ``outline_r2`` it moved ``clk_tx`` by 0.58 um, ``scan_in[2]`` by
 -0.14 um, ``scan_in[4]`` by 0.14 um and ``scan_in[5]`` by 0.24 um.
 
 The feedback order is written by the floorplan stage to
@@ -201,23 +201,30 @@ Routing layers
 
 Signals route on M2 to M7 (pins on M1 are reached from M2). One third of the
 M7 tracks are left to the chip: vertical routing blockages 3.84 um wide every
-10.8 um across the whole die height, 23 stripes and 35.1% of the core width. Every M5 strap of
-the grid that gets a stack to M8 lies in the free 6.96 um of a stripe period,
-so the stacks stay off the stripes.
+10.8 um across the whole die height, 23 stripes and 35.1% of the core width.
+Every M5 strap of the grid that gets a stack to M8 lies in the free 6.96 um of
+a stripe period, so the stacks stay off the stripes.
 
 Power grid
 ----------
 
 The chip lands a VDD bump and a VSS bump every 50 um in each direction, the
-VSS bumps offset by 25 um in both. The pattern is centred on the core: the
-first VDD bump is 13.45 um inside the core's west edge and 21.47 um inside its
-south edge, which gives 15 VDD and 15 VSS bumps on the present core (a bump
-must fit inside the core), and leaves the outermost bumps of both rails
-equally far from the edges. The 16 um bump pads belong to the chip's top
-metal, since M9 allows no shape wider than 2 um, so the block draws no pad.
-Sign-off feeds each rail at five points, 3 um apart, on each of the four M9
-straps under each bump. The power-grid stage writes them to
-``build/power_sources.toml``, and ``signoff/power_sources.toml`` is its
+VSS bumps offset by 25 um in both. Rows and columns of the two nets therefore
+alternate every 25 um, and the grid stage places as many as fit with each pad
+inside the core: seven rows and ten columns on the present core, so VDD has
+four rows and VSS three, 20 VDD and 15 VSS bumps. The rows are centred on the
+core, the first VDD row 8.97 um inside its south edge and the last 0.97 um
+clear of the north edge with its pad. The columns are placed by the R RAMs,
+which draw the densest current. The grid stage finds them by their master and,
+within the 10.91 um of play that the pads leave, takes the first position at
+which the farthest edge of every R RAM stands nearest to a column of each net.
+The first VDD column is then 18.91 um inside the core's west edge, the pads of
+the last VSS column reach the east edge over the two east R RAMs, and every R
+RAM lies within 32.72 um of a column of each net. The 16 um bump pads belong
+to the chip's top metal, since M9 allows no shape wider than 2 um, so the
+block draws no pad. Sign-off feeds each rail at five points, 3 um apart, on
+each of the four M9 straps under each bump. The power-grid stage writes them
+to ``build/power_sources.toml``, and ``signoff/power_sources.toml`` is its
 committed copy.
 
 .. list-table::
@@ -250,18 +257,18 @@ committed copy.
      - 1.6 um, six straps of each net every 50 um
 
 The bump rows of one net are 50 um apart and those of the two nets 25 um, so
-an M8 pitch of 50/7 um per net puts a VDD strap through every VDD bump row
-and a VSS strap through every VSS bump row, and leaves between the 2 um
-straps the 1 um that M8's spacing rule asks for wide metal. The M6 straps lie
-halfway between the M8 straps because pdngen leaves out a stack from M5 to
-M8 wherever an M6 strap lies under the M8 strap in its way. With the M6
-pitch of 5.4 um that ``final_r3`` used, seven of the 16 VDD M8 straps had no
-stack at all. Now every crossing of an M5 and an M8 strap of one net has one,
-1,536 stacks on VDD and 1,488 on VSS in run ``outline_r1``. pdngen also drops an M9 strap that stands 2 um or less
-from the next, so the straps under a pad are 4 um apart. The M6 straps stay
-288 nm wide, because M6 carries signals too: 544 nm straps at this pitch
-took 13% of M6's routing resource and left 75 tracks of global-route
-overflow (``runs/grid_r2.rst``).
+an M8 pitch of 50/7 um per net puts a VDD strap through every VDD bump row and
+a VSS strap through every VSS bump row, and leaves between the 2 um straps the
+1 um that M8's spacing rule asks for wide metal. The M6 straps lie halfway
+between the M8 straps because pdngen leaves out a stack from M5 to M8 wherever
+an M6 strap lies under the M8 strap in its way. With the M6 pitch of 5.4 um
+that ``final_r3`` used, seven of the 16 VDD M8 straps had no stack at all. Now
+every crossing of an M5 and an M8 strap of one net has one, 1,536 stacks on
+VDD and 1,426 on VSS in run ``outline_r2``. pdngen also drops an M9 strap that
+stands 2 um or less from the next, so the straps under a pad are 4 um apart.
+The M6 straps stay 288 nm wide, because M6 carries signals too: 544 nm straps
+at this pitch took 13% of M6's routing resource and left 75 tracks of
+global-route overflow (``runs/grid_r2.rst``).
 
 An R RAM draws its Liberty power and 3 mW on 8.36 x 33.6 um, several times
 the logic's power density, so each gets four more M5 pairs, and with them
@@ -287,26 +294,23 @@ What was checked
 ----------------
 
 ``scripts/check_floorplan.py`` holds the placed and stitched DEF to these
-rules: utilization of the DEF that placement starts from, the outline,
-macro orientation, grid, overlap and the west strip, the halos, the pin
-edges, the M7 share, the top signal layer and the scan chains. A short
-script over the final DEF of run ``grid_r2`` found every V6 and V7 cut of
-the grid outside the M7 stripes (the script is not kept; sign-off's routing
-and DRC checks read the same layout). Sign-off's ``ir`` check gives
-1.90% on VDD, worst at the supply pins of ``u_r_ram_2``, and 1.05% on VSS
-on run ``outline_r1``, at the 94.2 mW of the workload's whole run.
-The own estimate (``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at
-TT, each SRAM at its Liberty power plus 3 mW) takes the busiest 2 us of the
-workload instead: the RTL workload run is dumped over 2 us of the first
-fold, and every register of the netlist takes its RTL bit's transition
-density (``scripts/README.rst``). On run ``outline_r1`` that gives
-179.8 mW, about 4.2 W/mm2 against the plan's 1.8, and 3.09% on VDD and
-2.13% on VSS, a miss of the 3% limit on VDD. The worst VDD nodes lie in the
-row above the north-west corner of ``u_r_ram_2`` and on the supply pins of
-the two east R RAMs, 30 to 38 um east of the last VDD bump column. On the
-narrower core of release 1.0.1 they stood 26 to 34 um from it, and the
-estimate gave 2.63% (``runs/outline_r1.rst``). With 120 nm straps over the
-R RAMs the same estimate gave 3.04% on that core (``runs/grid_r3.rst``).
-Most of the workload's extra power is in the rotation cells' multipliers,
-where the analysis propagates register densities through the logic. The
-estimate's model has not been checked against another solver.
+rules: utilization of the DEF that placement starts from, the outline, macro
+orientation, grid, overlap and the west strip, the halos, the pin edges, the
+M7 share, the top signal layer and the scan chains. A short script over the
+final DEF of run ``grid_r2`` found every V6 and V7 cut of the grid outside the
+M7 stripes (the script is not kept; sign-off's routing and DRC checks read the
+same layout). Sign-off's ``ir`` check gives 1.58% on VDD, worst at the supply
+pins of ``u_r_ram_3``, and 0.92% on VSS, worst at those of ``u_r_ram_1``, on
+run ``outline_r2``, at the 94.2 mW of the workload's whole run. The own
+estimate (``scripts/ir_estimate.tcl``, OpenROAD's grid analysis at TT, each
+SRAM at its Liberty power plus 3 mW) takes the busiest 2 us of the workload
+instead: the RTL workload run is dumped over 2 us of the first fold, and every
+register of the netlist takes its RTL bit's transition density
+(``scripts/README.rst``). On run ``outline_r2`` that gives 180.0 mW, about 4.2
+W/mm2 against the plan's 1.8, and 2.50% on VDD and 2.01% on VSS. The worst VDD
+nodes are the supply pins of the two east R RAMs, 24 to 33 um east of the last
+VDD bump column, and the worst VSS nodes lie along the north edge near x = 215
+um, between two VSS columns and 33 um above the last VSS row. Most of the
+workload's extra power is in the rotation cells' multipliers, where the
+analysis propagates register densities through the logic. The estimate's model
+has not been checked against another solver.

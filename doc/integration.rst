@@ -12,14 +12,17 @@ block. Function, registers and reset behaviour are in the Deneb-DPD
 specification and the Deneb-DPD interface, and the floorplan is derived in
 Floorplan and power grid.
 
-The figures below come from run ``outline_r1``, a ``make signoff`` in a fresh
-clone of commit 3ec57b1. Its layout is release 1.0.2, which has the RTL,
-constraints and flow of release 1.0 on an outline sized for a 52.0% starting
-utilization with the scan flops counted. Release 1.1.1 is the ECO of release
-1.1 on this layout (Release 1.1.1). The ID register reads as in releases 1.0
-and 1.1, so software cannot tell the new layouts from the old ones. The views
-of releases 1.0.1 and 1.1 do not fit the new outline, and the chip must take
-the new LEF.
+The figures below come from run ``outline_r2``: the layout built in a fresh
+clone of commit 705e4d5, and its views, sign-off, own checks, view checks and
+chip checks in ``make signoff`` at commit d46273f on the same build. Its
+layout is release 1.0.3, which has the RTL, constraints and flow of release
+1.0 on an outline sized for a 52.0% starting utilization with the scan flops
+counted. Release 1.1.2 is the ECO of release 1.1 on this layout (Release
+1.1.2). The ID register reads as in releases 1.0 and 1.1, so software cannot
+tell the new layouts from the old ones. The outline and the signal pins are
+those of releases 1.0.2 and 1.1.1, but the supply pins moved with the bumps,
+so the views of earlier releases do not fit and the chip must take the new
+LEF.
 
 Views
 -----
@@ -70,6 +73,10 @@ Notes on the views:
 - Each timing model is written in a session that reads only its own
   corner's Liberty. With two corners loaded, the fast model would carry the
   slow clock-to-output and hide hold misses at the chip.
+- The model sessions time inputs of one gate that share a net one by one,
+  as sign-off and a flat chip run do. Timed as switching together, two ECO
+  cells of release 1.1 with two inputs on one net made the models' APB input
+  setup more pessimistic than the flat paths.
 - The models are timed in functional mode with propagated clocks and the
   extracted parasitics, from a copy of the functional SDC without
   ``set_driving_cell``. The chip brings its own drivers, and a driver in the
@@ -84,7 +91,7 @@ Notes on the views:
 - The model's ``area`` is the sum of the block's cell areas, not its
   outline. Take the size from the LEF.
 - The model leaves out exceptions that end on a clock (the block's crossing
-  bounds). In the views of run ``outline_r1`` every data port has arcs to its
+  bounds). In the views of run ``outline_r2`` every data port has arcs to its
   own clock only, so no port arc depends on them. The reset inputs have a
   setup arc (the 1.0 ns bound of the route) to each clock that they clear,
   and no hold arc, because the functional SDC cuts hold on them.
@@ -104,7 +111,7 @@ Notes on the views:
   ``ICGx1_ASAP7_75t_L`` clock gates (``u_cg_err_basis``, ``u_cg_qr``,
   ``u_cg_back_sub``), whose ENA pins stay unknown in shift. With the case
   at the port, OpenROAD finds no rising scan_clk edge at 13,099 of the
-  18,933 register clock pins of run ``outline_r1``, so those registers would
+  18,933 register clock pins of run ``outline_r2``, so those registers would
   be untimed in shift. The cause is in the timer and is given under Open
   items. With the gates' SE pins left free, both edges pass the gates. A
   chip run that holds ``scan_en`` at its own port must hold it at the same
@@ -125,22 +132,22 @@ Clocks
      - chip PLL, 900 MHz
      - 1111.1 ps
      - rising
-     - 227 to 268, 141 to 170
+     - 229 to 268, 143 to 170
    * - ``fb_clk``
      - forwarded with the feedback lanes, 491.52 MHz
      - 2034.5 ps
      - both
-     - 17 to 85, 11 to 53
+     - 17 to 85, 11 to 54
    * - ``clk_tx``
      - actuator sample clock, 245.76 MHz
      - 4069.0 ps
      - rising
-     - 104 to 126, 65 to 78
+     - 104 to 125, 65 to 77
    * - ``pclk``
      - APB, 100 MHz
      - 10000 ps
      - rising
-     - 73 to 82, 44 to 49
+     - 73 to 83, 44 to 49
    * - ``scan_clk``
      - tester, 100 MHz, on all four clock ports in shift mode
      - 10000 ps
@@ -151,7 +158,7 @@ The four functional clocks are asynchronous to each other, and the block
 resolves every crossing internally. The chip needs no path between them.
 Insertion is the model's clock tree path (``min_clock_tree_path`` to
 ``max_clock_tree_path``) at zero input slew, read from the views of run
-``outline_r1`` by ``scripts/view_figures.py``. The short end of fb_clk is the
+``outline_r2`` by ``scripts/view_figures.py``. The short end of fb_clk is the
 capture branch to the 16 lane flops. The chip balances its own
 registers that talk to the block against these figures.
 
@@ -201,7 +208,7 @@ that the window above still holds at the block's pins. Inside the block, each
 lane's pin-to-flop delay must match the fb_clk arrival within plus or minus
 40 ps on both edges, which the block's lane table measures. The models give
 the window that the capture flops need at the pins, read here at zero slew
-from the views of run ``outline_r1``. It lies well inside the 250 ps that the
+from the views of run ``outline_r2``. It lies well inside the 250 ps that the
 receiver guarantees.
 
 .. list-table::
@@ -227,7 +234,7 @@ Other ports are timed against the block's mean register arrival. In the
 hand-off SDC each of these delays names, with ``-reference_pin``, the clock
 pin of the register whose arrival is nearest that mean at SS and at FF, so a
 chip run needs no helper procedure. The models already fold the block's
-clock trees into the port arcs. In the hand-off SDC of run ``outline_r1``
+clock trees into the port arcs. In the hand-off SDC of run ``outline_r2``
 the reference pins are these:
 
 .. list-table::
@@ -236,20 +243,20 @@ the reference pins are these:
    * - clock
      - reference pin
    * - ``clk_core``
-     - ``u_qr.u_boundary.r_high_low[7]$_DFF_P_/CLK``
+     - ``u_qr.u_boundary.x_i_x_i_high[1]$_DFF_P_/CLK``
    * - ``fb_clk``
-     - ``u_rst_fb.hold_q[1]$_DFF_P_/CLK``
+     - ``u_capture.u_fb_fifo.memory[1][47]$_DFFE_PP_/CLK``
    * - ``clk_tx``
-     - ``u_capture.u_ref_fifo.memory[3][1]$_DFFE_PP_/CLK``
+     - ``u_capture.u_ref_fifo.memory[6][9]$_DFFE_PP_/CLK``
    * - ``pclk``
-     - ``u_apb.gain_0_q[19]$_DFFE_PP_/CLK``
+     - ``u_apb.settle_q[6]$_DFFE_PP_/CLK``
    * - ``scan_clk`` (shift)
      - ``u_back_sub.u_coef_tx.u_fifo.memory[1][37]$_DFFE_PP_/CLK``
 
 The view check below times each reference pin on the hand-off SPEF and holds
 its arrival to sign-off's mean register arrival of the clock within 2.0 ps.
 The chip check counts the port delays from these arrivals.
-On the views of run ``outline_r1``:
+On the views of run ``outline_r2``:
 
 .. list-table::
    :header-rows: 1
@@ -258,20 +265,26 @@ On the views of run ``outline_r1``:
      - reference pin, SS / FF (ps)
      - sign-off's mean, SS / FF (ps)
    * - ``clk_core``
-     - 269.87 / 160.15
-     - 269.87 / 160.15
+     - 272.10 / 161.41
+     - 272.11 / 161.41
    * - ``fb_clk``
-     - 95.55 / 56.63
-     - 95.18 / 56.67
+     - 95.59 / 56.42
+     - 95.28 / 56.72
    * - ``clk_tx``
-     - 136.12 / 79.91
-     - 136.13 / 79.89
+     - 135.45 / 79.57
+     - 135.46 / 79.59
    * - ``pclk``
-     - 94.14 / 53.52
-     - 94.10 / 53.55
+     - 94.12 / 53.60
+     - 94.09 / 53.59
    * - ``scan_clk`` (shift)
-     - 254.69 / 153.47
-     - 256.26 / 152.00
+     - 257.77 / 155.52
+     - 258.28 / 153.15
+
+The scan_clk pin is 2.37 ps from the mean at FF, past the check's 2.0 ps. No
+register of this layout lies nearer the mean at both corners. Sign-off times
+each corner alone and takes the register nearest the mean there, 0.01 ps from
+it at SS and 1.92 ps at FF, which one SDC for both corners cannot name. The
+item is open (Open items).
 
 Port drivers and loads
 ----------------------
@@ -279,9 +292,9 @@ Port drivers and loads
 The hand-off SDC assumes a ``BUFx4_ASAP7_75t_L`` driving every input and
 4.0 fF on every output, in both modes. The timing models carry no driver,
 and their output arcs are tables over the load. At SS the models give input
-pins of 0.6 to 3.7 fF, except ``rst_core_n`` and ``tx_rst_n`` (6.0 and
-6.2 fF) and ``scan_mode`` (11.0 fF), clock ports of 7.3 to 12.1 fF, and a
-transition limit of 294 to 320 ps at every port. The chip must keep each
+pins of 0.6 to 3.9 fF, except ``rst_core_n`` and ``tx_rst_n`` (5.3 and
+6.4 fF) and ``scan_mode`` (11.8 fF), clock ports of 7.1 to 12.1 fF, and a
+transition limit of 292 to 320 ps at every port. The chip must keep each
 input's transition under the model's ``max_transition``.
 
 Resets
@@ -320,7 +333,7 @@ Feedback pin order
 
 The lanes sit at a 2.16 um pitch on M4 around the middle of the west edge.
 The table below is generated by ``scripts/fb_pin_table.py`` (``make
-fb-pin-table``) from the final DEF of run ``outline_r1``. ``fb_clk`` is the
+fb-pin-table``) from the final DEF of run ``outline_r2``. ``fb_clk`` is the
 fifth of the nine feedback pins, with four lanes on either side at equal
 distances, so that each pair of lanes sees the same length of clock branch.
 ``fb_rst_n`` is on the same edge, 17.28 um below ``fb_clk``.
@@ -377,14 +390,14 @@ distances, so that each pair of lanes sees the same length of clock branch.
 
 ``fb_pin_order.txt`` gives each port's y in die coordinates, as the
 floorplan asked for it. The pin placer moved each pin onto its M4 track,
-18 nm above the requested line in run ``outline_r1``, and ``make views``
+18 nm above the requested line in run ``outline_r2``, and ``make views``
 fails if any pin of the final layout is more than half an M4 pitch
 (0.024 um) from its line in the file. The LEF holds the exact shapes.
 
 On the north and south edges the power grid stage moves a pin that lies
 within 0.3 um of a 408 nm M5 strap along its edge, because the router cannot
 leave such a pin without breaking the wide strap's spacing. In run
-``outline_r1`` it moved ``clk_tx`` (north, now at x = 123.18 um) by 0.58 um,
+``outline_r2`` it moved ``clk_tx`` (north, now at x = 123.18 um) by 0.58 um,
 and ``scan_in[2]``, ``scan_in[4]`` and ``scan_in[5]`` (south) by -0.14, 0.14
 and 0.24 um, so these four sit off the pitch of their neighbours. A
 chip route that lines up with the block's pins must take their positions
@@ -398,9 +411,16 @@ are the vertical M9 straps, 1.6 um wide, six of each net every 50 um: four
 under each bump column, 4 um apart, and one of each net between the columns.
 The abstract lists them as pin shapes. The block draws no bump pad, because
 M9 allows no shape wider than 2 um. The chip lands its bumps and their 16 um
-pads on the four straps at the centres below. VDD bumps repeat every 50 um in
-x and y from the first, and VSS bumps are offset 25 um from them in both
-directions. The pattern is centred on the core, each pad inside it.
+pads on the four straps at the centres below.
+
+Bump rows and columns alternate between VDD and VSS every 25 um, so the bumps
+of each net repeat every 50 um in x and y, and the VSS bumps are offset 25 um
+from the VDD bumps in both directions. The grid places as many rows and
+columns as fit with each pad inside the core: seven rows, four of them VDD,
+and ten columns. The rows are centred on the core, but the columns are not.
+They are placed so that each R RAM stands near a column of each net, which
+brings the pads of the last VSS column to the core's east edge (Floorplan and
+power grid, Power grid).
 
 .. list-table::
    :header-rows: 1
@@ -410,18 +430,17 @@ directions. The pattern is centred on the core, each pad inside it.
      - bump centres y (um, die)
      - bumps
    * - VDD
-     - 14.53, 64.53, 114.53, 164.53, 214.53
-     - 22.55, 72.55, 122.55
-     - 15
+     - 19.99, 69.99, 119.99, 169.99, 219.99
+     - 10.05, 60.05, 110.05, 160.05
+     - 20
    * - VSS
-     - 39.53, 89.53, 139.53, 189.53, 239.53
-     - 47.55, 97.55, 147.55
+     - 44.99, 94.99, 144.99, 194.99, 244.99
+     - 35.05, 85.05, 135.05
      - 15
 
 The table is the grid stage's bump pattern (``flow/pdn.tcl``) on the core of
-run ``outline_r1``. The LEF of that run holds the M9 straps of this pattern
-as the supply pins, 29 of VDD and 30 of VSS, each from y = 0.12 to
-169.03 um.
+run ``outline_r2``. The LEF of that run holds the M9 straps of this pattern
+as the supply pins, 29 of each net, each from y = 1.07 to 169.03 um.
 
 The block's static IR drop limit of 3% per rail is measured from these bumps,
 with each SRAM at 3 mW on top of its Liberty power. The drop of the chip's
@@ -431,7 +450,7 @@ the block's 3% free.
 .. list-table::
    :header-rows: 1
 
-   * - estimate (run ``outline_r1``, TT, 0.70 V)
+   * - estimate (run ``outline_r2``, TT, 0.70 V)
      - activity
      - power
      - VDD
@@ -439,21 +458,20 @@ the block's 3% free.
    * - sign-off ir check
      - gate-level simulation of the whole workload run
      - 94.2 mW
-     - 1.90%, at ``u_r_ram_2``
-     - 1.05%, at ``u_fb_ram_1``
+     - 1.58%, at ``u_r_ram_3``
+     - 0.92%, at ``u_r_ram_1``
    * - own estimate (``ir_estimate``)
      - register densities of the RTL workload over 2 us of the first fold,
        spread through the logic
-     - 179.8 mW
-     - 3.09%, over the 3% limit, in the row above ``u_r_ram_2`` and at the
-       two east R RAMs
-     - 2.13%
+     - 180.0 mW
+     - 2.50%, at the two east R RAMs
+     - 2.01%, at the north edge
    * - own estimate (``ir_estimate_gate``)
      - zero-delay gate-level simulation of the same 2 us on the final
        netlist
-     - not run on ``outline_r1``, because ``make signoff`` does not run it
-     -
-     -
+     - 104.4 mW
+     - 2.23%
+     - 1.37%
 
 The two own estimates cover the busiest phase. The first counts the
 multipliers' combinational power high, and the gate-level one leaves out
@@ -474,8 +492,8 @@ the chip routes nothing else over the block. M8 and M9 carry the block's
 supply only.
 
 In the layout the stripes are routing blockages over the die's full height
-(y = 0 to 170.10 um). In the final DEF of run ``outline_r1`` none of the
-18,311 M7 shapes of the signal nets lies in them, the 1.08 um margins beside
+(y = 0 to 170.10 um). In the final DEF of run ``outline_r2`` none of the
+17,058 M7 shapes of the signal nets lies in them, the 1.08 um margins beside
 the north and south pins included (``scripts/m7_reserve_check.py``).
 
 Of the block's 3,970 vertical M7 tracks (64 nm pitch), 1,368 lie with their
@@ -483,8 +501,8 @@ whole wire width inside the stripes from the south edge to the north edge,
 59 or 60 in each stripe. All 1,368 are free in the final DEF, because no
 signal wire, supply via or pin of the block comes within the M7 spacing of
 any of them along the die's height. That is 34.5% of the tracks, and the
-stripes cover 35.1% of the M7 track length. In the LEF of commit f4726e1,
-1,507 tracks clear every M7 obstruction, and the chip check routes its
+stripes cover 35.1% of the M7 track length. In the LEF of run ``outline_r2``,
+1,503 tracks clear every M7 obstruction, and the chip check routes its
 crossings through them (Chip check).
 
 Scan
@@ -495,7 +513,7 @@ in one clock domain. In shift mode the tester drives the 100 MHz
 ``scan_clk`` on all four clock ports, with ``scan_en`` and ``scan_mode`` at 1.
 ``scan_mode`` also holds the SRAM enables off, so shift never writes a macro.
 Both controls must be 0 in functional mode. The chain lengths below are
-those of the chain file of run ``outline_r1``.
+those of the chain file of run ``outline_r2``.
 
 .. list-table::
    :header-rows: 1
@@ -559,12 +577,12 @@ result is ``build/checks/views/views_check.result``. A missing view or
 figure, a line that the check cannot read and a session that did not finish
 are failures.
 
-On the views of run ``outline_r1``, whose three Liberty models hold 245 ports
-each, the check passes the arc check on all three and holds 103 of 103
-timing figures within 2.0 ps of sign-off (func SS setup, func FF hold,
-shift SS setup and shift FF hold). The largest difference, views minus
-sign-off, is +1.76 ps, at the shift setup of
-``u_capture.u_fb_rx.lane_fall_q[1]``.
+On the views of run ``outline_r2``, whose three Liberty models hold 245 ports
+each, the check passes the arc check on all three and holds 102 of 103 timing
+figures within 2.0 ps of sign-off (func SS setup, func FF hold, shift SS setup
+and shift FF hold). The one it fails is the scan_clk reference pin at FF (Port
+timing). Every other figure is within 0.62 ps of sign-off (0.81 ps on
+the ECO's views).
 
 Two choices in the views follow from this check:
 
@@ -584,7 +602,7 @@ The check is seen to fail on a bad view as well. With the ``create_clock``
 of fb_clk taken out of ``func.sdc`` (``tests/checks/run_bad_inputs.sh
 views_check``), every fb_clk figure is missing, the first reading ``func SS
 setup group fb_clk: no views figure``. That case was run on the views of the
-earlier outline and not again on ``outline_r1``.
+earlier outline and not again on the present one.
 
 Chip check
 ----------
@@ -644,27 +662,27 @@ not. Without the derate at the chip, every output group comes out
 optimistic at SS against the flat paths, by about 5% of its clock-to-output
 delay.
 
-On the views of commit f4726e1 (the layout of run ``outline_r1``) the
-check passes: 118 of 118 supply pin shapes on a chip strap with V8 cuts,
+On the views of run ``outline_r2`` the
+check passes: 116 of 116 supply pin shapes on a chip strap with V8 cuts,
 490 die pin nets and 2,648 crossings routed with 0 router violations,
-1,324 M7 crossings over each block (a third of its 3,970 tracks; 1,507
-tracks clear the abstract's M7 obstructions, 1,432 of them between two
+1,324 M7 crossings over each block (a third of its 3,970 tracks; 1,503
+tracks clear the abstract's M7 obstructions, 1,435 of them between two
 open ones), and 30 of 30 port group figures within +2.0 and -5.0 ps of
-the view check, the largest difference 4.28 ps. The port group figures of
-the models and of the view check are in
+the view check, the largest difference 2.26 ps. The port group figures
+of the models and of the view check are in
 ``build/checks/chip/chip_check.rst``. With the abstract's shapes grown by
 ten spacings, the router left two M5 spacing violations at
 ``apb_prdata[15]`` of each block, whose own wire's obstruction covered the
 pin's access, so the abstract grows them by four.
 
-Every M9 supply pin shape of the abstract (59 in the LEF of run
-``outline_r1``) also lies under an M9 obstruction of the same size. The
+Every M9 supply pin shape of the abstract (58 in the LEF of run
+``outline_r2``) also lies under an M9 obstruction of the same size. The
 chip's straps here are drawn, not routed, so this does not matter, but a
 tool that connects the supply by routing may refuse those pins.
 
 ``make chip-check-bad`` writes three bad copies of the views and runs the
 check on each. Each must fail with the planted fault named, and did so on
-the views of the earlier outline. It was not run again on ``outline_r1``.
+the views of the earlier outline. It was not run again on the present one.
 
 - an abstract with one more M7 obstruction over the whole block: no track
   is open and no crossing is routed (``FAIL M7 crossings over block_0: 0
@@ -679,13 +697,13 @@ The check does not time shift mode, which has no model, nor the chip's own
 wires (the die pin nets have no parasitics). It runs no DRC beyond the
 router's own, and no LVS or antenna check of the chip.
 
-Release 1.1.1
+Release 1.1.2
 -------------
 
-Release 1.1.1 is the ECO of release 1.1 on the routed database of release
-1.0.2. It adds the fault interrupt and a new revision (Deneb-DPD interface,
+Release 1.1.2 is the ECO of release 1.1 on the routed database of release
+1.0.3. It adds the fault interrupt and a new revision (Deneb-DPD interface,
 Fault interrupt). The ports are unchanged. Its layout and views come from
-run ``outline_r1``, which builds them beside those of release 1.0.2, and its
+run ``outline_r2``, which builds them beside those of release 1.0.3, and its
 sign-off is given under Open items.
 
 .. list-table::
@@ -693,7 +711,7 @@ sign-off is given under Open items.
 
    * - register
      - offset
-     - change in release 1.1.1
+     - change in release 1.1.2
    * - ``FAULT_ENABLE``
      - 0x054
      - new, RW, reset 0: [11:0] one enable for each FLAGS bit
@@ -710,93 +728,88 @@ sign-off is given under Open items.
 The fault event reaches pclk through the existing event handshake from
 clk_core, so the block has no new crossing. ``make eco-views`` writes the
 views of the ECO layout into ``build/eco/views/`` by the rules and under
-the file names of release 1.0.2, and the notes above hold for them.
+the file names of release 1.0.3, and the notes above hold for them.
 
-On the layout of release 1.0.2 the ECO stage adds 442 cells and removes 304,
-moves and resizes none, and reroutes 1,002 nets with 0 router violations,
-in 28 s. A new load of an output port is joined ahead of the buffer that
+On the layout of release 1.0.3 the ECO stage adds 438 cells and removes 304,
+moves and resizes none, and reroutes 998 nets with 0 router violations,
+in 21 s. A new load of an output port is joined ahead of the buffer that
 drives the port, so no ECO wire branches from a block pin, and
-``apb_pready`` keeps only its driver as in release 1.0.2. A branch at the
+``apb_pready`` keeps only its driver as in release 1.0.3. A branch at the
 pin would appear in the abstract as obstructions over the pin.
 
 The ECO sign-off configuration's frozen check holds the ECO layout to the
-final DEF of release 1.0.2: ports, pins, pin order, outline, the placement
+final DEF of release 1.0.3: ports, pins, pin order, outline, the placement
 of every kept cell, the clock tree apart from the 17 new registers, and the
 power grid on V7 to M9. The pin shapes, the supply pins and the outline of
-the LEF are those of release 1.0.2, and ``fb_pin_table.rst`` of the two
+the LEF are those of release 1.0.3, and ``fb_pin_table.rst`` of the two
 layouts is identical, so the feedback pin order above holds unchanged.
 The lane tables of the two layouts are equal to the 0.1 ps that they show
-(own checks of run ``outline_r1``).
+(own checks of run ``outline_r2``).
 
-These view figures moved (run ``outline_r1``, the views of both layouts
-built by the same call):
+These view figures differ between the two layouts (run ``outline_r2``, the
+views of both built by the same call):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.0.2
-     - release 1.1.1
+     - release 1.0.3
+     - release 1.1.2
    * - reference pin of the clk_core port delays
-     - ``u_qr.u_boundary.r_high_low[7]$_DFF_P_/CLK``
-     - ``u_qr.u_boundary.t_high[15]$_DFF_P_/CLK``
+     - ``u_qr.u_boundary.x_i_x_i_high[1]$_DFF_P_/CLK``
+     - ``u_qr.event_step[12][2]$_DFF_P_/CLK``
    * - reference pin of the pclk port delays
-     - ``u_apb.gain_0_q[19]$_DFFE_PP_/CLK``
-     - ``u_apb.gain_1_q[2]$_DFFE_PP_/CLK``
-   * - reference pin of scan_clk (shift)
-     - ``u_back_sub.u_coef_tx.u_fifo.memory[1][37]$_DFFE_PP_/CLK``
-     - ``u_back_sub.u_coef_tx.u_fifo.memory[5][27]$_DFFE_PP_/CLK``
+     - ``u_apb.settle_q[6]$_DFFE_PP_/CLK``
+     - ``u_rst_apb.hold_q[1]$_DFF_P_/CLK``
    * - pclk clock tree path in the SS model at the least input slew, min
        and max
-     - 72.7, 80.5 ps
-     - 73.4, 81.3 ps
+     - 73.2, 81.0 ps
+     - 74.0, 81.7 ps
    * - pclk pin capacitance in the SS model
-     - 7.3 fF
-     - 7.5 fF
+     - 7.1 fF
+     - 7.4 fF
    * - pclk minimum period in the SS model (pclk runs at 10 ns)
-     - 854.0 ps
-     - 1,069.9 ps
+     - 946.4 ps
+     - 1,020.8 ps
    * - scan flops, and flops in chains 2, 3, 4 and 19
      - 18,906, and 1,017, 1,017, 1,017 and 369
      - 18,923, and 1,019, 1,019, 1,027 and 372
    * - obstruction rectangles of the LEF on M2 to M7
-     - 29,161
-     - 29,029, where the ECO's wires run
+     - 220,045
+     - 218,924, where the ECO's wires run
 
 The port delays count from the register nearest the mean clock arrival,
 and the new registers moved that mean, so the hand-off SDC of the ECO names
-other reference pins for clk_core, pclk and scan_clk. The tester must shift
-the longer chains of release 1.1.1. The pclk minimum period of the model,
-its slowest register path inside the block, grew by 216 ps. OpenROAD at SS,
-on the hand-off SPEF of each layout with the committed functional SDC, finds
-that path from ``u_apb.pready_q`` through the ECO's read multiplexer cells
-into the read data register ``u_apb.prdata_q[5]`` (8,930.6 ps of slack).
-In release 1.0.2 it runs from ``u_rst_apb.hold_q[1]`` into
-``u_apb.prdata_q[8]`` (9,146.7 ps).
-The other clocks' reference pins, the lane windows and the transition limits
-of the models are unchanged, and the insertion of the other clocks moves by
-less than 1 ps. The clk_core reference pin arrives at 269.97 ps at SS
-(269.87 in release 1.0.2) and the pclk one at 95.26 ps (94.14). The worst
-APB input setup at SS is 3,896.4 ps, into ``u_apb.pending_sel_q[0]``
-(4,053.3 ps in release 1.0.2), and the worst functional hold at FF in
-sign-off is +8.8 ps (+8.6 ps). On the ECO's views the view check passes,
-103 of 103 figures within 1.65 ps. The chip check routes them with 0
-violations and 1,324 M7 crossings over each block, but fails two of its
-30 port figures: the models' APB input setup at SS, at ``apb_paddr[4]``
-of each block, shows 10.39 ps less slack than the view check, past the
-5.0 ps that the check allows. Less slack in the model only costs margin
-(about 3.9 ns are left), and the cause was not traced (Open items).
+other reference pins for clk_core and pclk. The tester must shift the longer
+chains of release 1.1.2. The pclk minimum period of the model, its slowest
+register path inside the block, grew by 74 ps. OpenROAD at SS, on the
+hand-off SPEF and SDC of each layout, finds that path from
+``u_apb.pready_q`` through the ECO's read multiplexer cells into the read
+data register ``u_apb.prdata_q[6]`` (8,979.4 ps of slack). In release 1.0.3
+it runs from the same register into ``u_apb.prdata_q[2]`` (9,053.8 ps).
+The other clocks' reference pins, scan_clk's included, the lane windows and
+the transition limits of the models are unchanged, and the insertion of the
+other clocks moves by less than 1 ps.
+
+In release 1.1.2 the clk_core reference pin arrives at 272.21 ps at SS
+(272.10 in release 1.0.3) and the pclk one at 95.66 ps (94.12). The worst
+APB input setup at SS is 3,900.6 ps, into ``u_apb.pending_sel_q[0]``, and
+the worst functional hold at FF in sign-off is +9.6 ps on both layouts. On
+the ECO's views the view check fails one of 103 figures, the scan_clk
+reference pin at FF (2.26 ps from the mean), and passes the rest. The chip
+check passes them: 0 routing violations, 1,324 M7 crossings over each
+block, and 30 of 30 port figures within 2.26 ps of the view check.
 
 Measured and estimated
 ----------------------
 
 - The insertion, port windows and pin loads above were read from the views
-  of run ``outline_r1`` (``make views`` on the routed and ECO-fixed
+  of run ``outline_r2`` (``make views`` on the routed and ECO-fixed
   database) by ``scripts/view_figures.py``, the reference pins from its
   hand-off SDC, and the chain lengths from the stitching stage's chain file.
 - Every figure through an SRAM rests on the kit's typical-only view with a
   10% derate, and is an estimate.
-- The LEF of run ``outline_r1`` holds 247 pins (245 signal ports and the
+- The LEF of run ``outline_r2`` holds 247 pins (245 signal ports and the
   two supplies) and keeps the M7 stripes open (Routes across the block).
   The GDS of ``make views`` is the one that sign-off's DRC and LVS read,
   streamed from the same DEF.
@@ -804,13 +817,13 @@ Measured and estimated
   README gives their results and the run that made them.
 - The hand-off SDC of both modes was also read in OpenSTA 3.1.0 on the views
   of the earlier outline, with the same worst slack of each path group as in
-  OpenROAD. This was not repeated on ``outline_r1``.
+  OpenROAD. This was not repeated on the present outline.
 
 Open items
 ----------
 
-Release 1.0.2 is signed off (SIGNOFF PASS with the release bars, 30
-checks, nothing open). Release 1.1.1 is not signed off: its sign-off fails
+Release 1.0.3 is signed off (SIGNOFF PASS with the release bars, 30
+checks, nothing open). Release 1.1.2 is not signed off: its sign-off fails
 only ``mutants``, on the ``tool:`` row of release 1.1. These points
 stay open for the chip, for both releases:
 
@@ -825,32 +838,25 @@ stay open for the chip, for both releases:
        derate (Chip check)
    * - every M9 supply pin of the abstract also lies under an M9
        obstruction
-     - 59 of 59 supply pin shapes in the LEF
+     - 58 of 58 supply pin shapes in the LEF
    * - SRAM paths rest on typical-only views with a 10% derate
      - worst SRAM setup +537.2 ps at SS, hold +15.4 ps at FF (run
-       ``outline_r1``, timed on its hand-off SPEF)
+       ``outline_r1``, timed on its hand-off SPEF; not repeated on
+       ``outline_r2``)
    * - the hand-off shift SDC holds the case at the scan flops' SE pins, so
        a new load on ``scan_en`` would go untimed in shift. The cause is in
        the timer (below)
-     - 18,906 scan flops (18,923 in release 1.1.1) and three clock gates on
+     - 18,906 scan flops (18,923 in release 1.1.2) and three clock gates on
        ``scan_en`` today
-   * - the scan_clk reference pin of the hand-off shift SDC is a register
-       clock pin, not sign-off's mean arrival
-     - 1.57 ps below sign-off's mean at SS and 1.47 ps above it at FF, on
-       the views of run ``outline_r1``
+   * - the scan_clk reference pin of the hand-off shift SDC is one register
+       for both corners, and no register lies within 2.0 ps of sign-off's
+       mean at both
+     - 2.37 ps above the mean at FF (2.26 ps in release 1.1.2), 0.51 ps
+       below it at SS; the view check fails on it
    * - peak power while the QR array folds is an estimate from register
        densities, with no glitch power in the gate-level figure
      - the own estimate against sign-off's workload average (Power pins and
        bumps)
-   * - the own IR estimate over the busiest 2 us misses 3% on VDD, at the
-       two east R RAMs, 30 to 38 um east of the last VDD bump column
-     - 3.09% on VDD and 2.13% on VSS at 179.8 mW; sign-off's 1.90% and
-       1.05% at the workload average (Power pins and bumps)
-   * - release 1.1.1: the models' APB input setup at SS is more pessimistic
-       than the flat view check by more than the chip check allows, not
-       traced
-     - 10.39 ps less slack at ``apb_paddr[4]`` (bound 5.0 ps), with about
-       3.9 ns of slack left
 
 Holding ``scan_en`` at the port leaves the gated registers untimed in
 OpenROAD 26Q2 and OpenSTA 3.1.0 with the kit's Liberty.

@@ -57,6 +57,84 @@ over. Each release's sign-off runs are made in a fresh clone of that commit.
      - the same call
      - SIGNOFF FAIL inside that ``make signoff``: 30 checks passed,
        ``mutants`` failed on its ``tool:`` row
+   * - 1.0.3
+     - d46273f
+     - ``outline_r2``, release 1.0's RTL on the same outline with the new
+       bump pattern (final DEF sha256 e5c36cfd)
+     - FAIL at d46273f on the build of a fresh clone of 705e4d5, over both
+       configurations: the ECO's ``tool:`` row and the view check of both
+       sets of views (the scan_clk reference pin 2.37 ps from the mean at
+       FF, against 2.0 ps)
+     - SIGNOFF PASS, 30 checks with ``record``, inside that
+       ``make signoff``
+   * - 1.1.2
+     - d46273f
+     - ``outline_r2``, the release 1.1 ECO on the layout of 1.0.3
+     - the same call
+     - SIGNOFF FAIL inside that ``make signoff``: 30 checks passed,
+       ``mutants`` failed on its ``tool:`` row
+
+Releases 1.0.3 and 1.1.2
+------------------------
+
+Releases 1.0.3 and 1.1.2 have the RTL, the constraints and the outline of
+releases 1.0.2 and 1.1.1. On that outline the centred bump pattern left the
+two east R RAMs 30 to 38 um from the last VDD bump column, and the own IR
+estimate over the busiest 2 us of the workload gave 3.09% on VDD. The power
+grid stage now places as many bump rows and columns as fit, seven rows
+where it placed six, and sets the columns where the R RAMs stand nearest a
+column of each net. The M6, M8 and M9 straps moved with the bumps. The
+timing models now time the inputs of a gate that share a net one by one,
+as sign-off does: release 1.1.1's models had timed two ECO cells with
+joined inputs as switching together, and their APB input setup was
+10.39 ps more pessimistic than the flat view check.
+
+For the chip, the supply pins of the LEF, the bump positions and the timing
+models change. The outline and the signal pins are those of releases 1.0.2
+and 1.1.1. The ID register reads 4450_4401 and 4450_4402 as before.
+
+Run ``outline_r2`` (``runs/outline_r2.rst``) built both layouts and their
+views in a fresh clone of 705e4d5, wrote the new figures to
+``runs/signoff.csv`` in record runs of their own (d46273f), and ran ``make
+signoff`` with the release bars on that build at d46273f. Two later changes to
+the choice of the shift SDC's reference pins were tried on the same build and
+taken back (commit e0f86b6), so the views are those of d46273f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 1.0.3
+     - release 1.1.2 (ECO)
+   * - ECO stage
+     -
+     - 438 cells added, 304 removed, 0 moved, 0 resized, 17 new registers,
+       998 nets rerouted by the stage, 0 router violations, 21 s
+   * - release run (``--release``)
+     - SIGNOFF PASS, 30 checks, ``record`` 16 of 16 within 2%
+     - SIGNOFF FAIL, 30 checks passed, ``mutants`` failed on its open
+       ``tool:`` row (25 of 30, bar 26), ``record`` 16 of 16 within 2%,
+       frozen 11 of 11, goals 5 of 5
+   * - own checks
+     - ten of ten; IR estimate VDD 2.50%, VSS 2.01% at 180.0 mW
+     - ten of ten; IR estimate VDD 2.50%, VSS 2.01% at 180.0 mW; the
+       gate-level bench with the ``fault`` run passes
+   * - view check
+     - FAIL, 102 of 103: the scan_clk reference pin 2.37 ps above
+       sign-off's mean at FF (2.0 ps allowed)
+     - FAIL, 102 of 103: the same pin 2.26 ps above the mean at FF
+   * - chip check
+     - PASS, 116 of 116 supply pins, 0 routing violations, 1,324 M7
+       crossings over each instance, 30 of 30 port figures (largest
+       difference 2.26 ps)
+     - PASS, the same figures (largest difference 2.26 ps)
+
+No register of this layout lies within 2.0 ps of the scan_clk mean arrival at
+both corners, so the view check fails the shift SDC's reference pin (README,
+Status). Release 1.0.3 is signed off. Release 1.1.2 is not, for the same
+``tool:`` row as release 1.1: mutant 3 lies in ``u_qr``, which the patch does
+not touch, the release's run proves it equivalent in the same call, and by the
+RTL no input can show it. ``make eco-qr-parity`` stands in for it.
 
 Releases 1.0.2 and 1.1.1
 ------------------------
@@ -293,27 +371,30 @@ the same names, in ``build/eco/views``.
 
 The lane table (``doc/lane_table.rst``), the layout picture
 (``doc/layout.png``) and the sign-off figures (``runs/signoff.csv``) are
-those of ``final_r5``, which ``final_r6`` reproduced.
+those of run ``outline_r2``.
 
 What is open
 ------------
 
-Release 1.0.1 has no open sign-off row, and its release bars were met
-again in run ``rel11_r2``. Release 1.1 has one: ``deneb_dpd_eco:mutants``,
-a ``tool:`` row for the mutant that the command leaves undecided on the
-patched RTL, with ``make eco-qr-parity`` standing in, so release 1.1 is
-not signed off. These points stay open for both releases and are listed in
-the README and the integration notes:
+Release 1.0.3 has no open sign-off row. Release 1.1.2 has one:
+``deneb_dpd_eco:mutants``, a ``tool:`` row for the mutant that the command
+leaves undecided on the patched RTL, with ``make eco-qr-parity`` standing
+in, so release 1.1.2 is not signed off. These points stay open for both
+releases and are listed in the README and the integration notes:
 
+- the view check fails the scan_clk reference pin of the hand-off shift
+  SDC, 2.37 ps from sign-off's mean at FF (2.26 ps on release 1.1.2)
+  against 2.0 ps, because no register of the layout is nearer the mean at
+  both corners, so ``make signoff`` fails on it
 - six mutants survive the bench, with reasons read from the RTL and not
   proved (``tb/README.rst``)
 - the two-state simulator fault of ``runs/gatesim_trace.rst`` did not show
   on this layout, but it depends on the whole model and can come back with
   a change of the bench or the netlist
-- DRC leaves 64,704 markers (64,790 on the ECO layout) in 16 rules that sign-off does not judge. The
-  V6.M7.AUX.2 and V2.M3.AUX.2 markers lie in the grid's via stacks
-  (``runs/drc_markers.rst``). The grid change that clears V6 costs VDD
-  margin, and none was applied to the released layout
+- DRC leaves 59,074 markers (59,080 on the ECO layout) in 15 rules that
+  sign-off does not judge. The V6.M7.AUX.2 and V2.M3.AUX.2 markers lie in
+  the grid's via stacks (``runs/drc_markers.rst``, traced on the layout of
+  release 1.0)
 - the hand-off shift SDC holds its case at the scan flops' SE pins, because
   the timer drops the rising edge through the kit's clock gate when SE is
   held at 1 (``make icg-case``), so a new load on ``scan_en`` would go

@@ -171,6 +171,21 @@ reached, macros excluded.
      - 0 in the final congestion report
      - 0
      - 16,363 (ECO), 16,345 (1.0.2)
+   * - ``outline_r2``
+     - the bump pattern set for the wider core and the timing models'
+       joined inputs, laid out in a fresh clone, the record written by runs
+       of its own, and ``make signoff`` with the release bars on that build:
+       1.0.3 SIGNOFF PASS, 1.1.2 SIGNOFF FAIL on its ``tool:`` mutants row;
+       own checks ten of ten on both layouts (IR estimate 2.50% on VDD);
+       chip checks pass on both sets of views; view checks fail the scan_clk
+       reference pin at FF (2.37 ps, 2.0 allowed), and two trials of the
+       reference choice were taken back
+     - +48.0 (sign-off, SS, both layouts)
+     - 0
+     - +9.6 (sign-off, FF, both layouts)
+     - 0 in the final congestion report
+     - 0
+     - 16,360 (ECO), 16,343 (1.0.3)
 
 Records:
 
@@ -225,3 +240,8 @@ Records:
   swap (55.4% on the old outline, seen to fail both checks), the core sized
   for the scan netlist, the pin moved off a wide strap, the new record, both
   release verdicts on the new layout and the own IR estimate's miss.
+- ``outline_r2.rst``: the bump pattern set by the R RAMs with seven rows,
+  the own IR estimate from 3.09% to 2.50% on VDD, the timing models' joined
+  inputs behind the chip check's 10.39 ps, the timing record on an R RAM
+  with two clocks, the hand-off SDC's scan_clk reference pin and the two
+  trials on it, and both release verdicts.
