@@ -682,7 +682,7 @@ tool that connects the supply by routing may refuse those pins.
 
 ``make chip-check-bad`` writes three bad copies of the views and runs the
 check on each. Each must fail with the planted fault named, and did so on
-the views of the earlier outline. It was not run again on the present one.
+the release views of run ``outline_r2``.
 
 - an abstract with one more M7 obstruction over the whole block: no track
   is open and no crossing is routed (``FAIL M7 crossings over block_0: 0

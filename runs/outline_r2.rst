@@ -249,8 +249,11 @@ Not checked
 - ``make signoff`` was run once, at d46273f. The commits after it add the
   timing record fix, which the call does not run, and the hand-off SDC
   trials that e0f86b6 takes back.
-- The chip check's bad views (``make chip-check-bad``) and the OpenSTA reads
-  of the views were not repeated on this layout.
+- The OpenSTA reads of the views were not repeated on this layout. ``make
+  chip-check-bad`` ran on the release views of e0f86b6: each of its three
+  bad views failed as planted (``m7_covered``: 0 crossings routed;
+  ``model_without_clock``: clk_tx not in the model; ``model_fast_outputs``:
+  actuator_out +21.24 ps against the view check).
 - The SRAM path figures of the integration notes were not measured again.
 - The gate-level IR estimate ran on release 1.0.3's layout only (29.5
   minutes on four cores, from the build of this run at d46273f).
