@@ -9,9 +9,14 @@ set views $::env(VIEWS_DIR)
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # LIBRARIES
-# Both corners are read together, so a port delay that counts from the mean
-# clock arrival gets the register nearest that mean at each of them.
-set corners {ss ff}
+# The functional SDC reads both corners together, so a port delay that counts
+# from the mean clock arrival gets the register nearest that mean at both.
+# On run outline_r2 no register lay within 2.0 ps of the scan_clk mean at
+# both corners, so the shift SDC is written once for each corner (CORNER),
+# and its reference pins are those that sign-off, which times one corner at
+# a time, picks at that corner.
+set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {ss ff}}]
+set tag_name [expr {[llength $corners] == 1 ? "${mode}_[lindex $corners 0]" : $mode}]
 define_corners {*}$corners
 foreach corner $corners {
     set tag [string toupper $corner]
@@ -67,7 +72,7 @@ if {$mode eq "shift"} {
     if {[llength $found] != 1} {
         error "$constraints holds [llength $found] lines '$port_case', expected one"
     }
-    set constraints $views/shift_source.sdc
+    set constraints $views/${tag_name}_source.sdc
     set stream [open $constraints w]
     puts -nonewline $stream [join [lreplace $lines $found $found $pin_case] "\n"]
     close $stream
@@ -91,7 +96,7 @@ set_propagated_clock [all_clocks]
 # would not resolve in a session of another corner. The time and capacitance
 # units are stated, because the SRAM views are in ns and a reader that takes
 # them first would read every figure a thousand times too large.
-set sdc_file $views/$mode.sdc
+set sdc_file $views/$tag_name.sdc
 write_sdc -no_timestamp -digits 4 $sdc_file.raw
 set stream [open $sdc_file.raw]
 set text [read $stream]
@@ -103,7 +108,7 @@ if {![regsub -line {^current_design \S+$} $text "&\nset_units -time ps -capacita
 }
 foreach pattern {{(^|\n)\s*source\s} {at_mean_arrival} {mean_clock_arrival} {/opt/signoff} {-library }} {
     if {[regexp -- $pattern $text]} {
-        error "$mode.sdc still matches '$pattern'"
+        error "$tag_name.sdc still matches '$pattern'"
     }
 }
 

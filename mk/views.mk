@@ -12,7 +12,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_logic.v \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-    $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(VIEWS)/fb_pin_order.txt $(VIEWS)/fb_pin_table.rst
+    $(VIEWS)/func.sdc $(VIEWS)/shift_ss.sdc $(VIEWS)/shift_ff.sdc $(VIEWS)/fb_pin_order.txt $(VIEWS)/fb_pin_table.rst
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -72,6 +72,13 @@ $(VIEWS)/%.sdc: constraints/%.sdc $(FINAL)/$(TOP).def $(VIEWS)/$(TOP)_ss.spef $(
 	@mkdir -p $(@D) $(LOGS)
 	$(VIEW_ENV) BUILD=$(BUILD) MODE=$* LIB_DIR=$(VIEW_LIBERTY) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
 	    flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$*.log 2>&1 || { rm -f $@; exit 1; }
+# The shift SDC comes once for each corner, so that its reference pins are
+# the registers that sign-off picks at that corner.
+$(VIEWS)/shift_%.sdc: constraints/shift.sdc $(FINAL)/$(TOP).def $(VIEWS)/$(TOP)_%.spef \
+        $(VIEW_LIBERTY)/unpacked flow/handoff_sdc.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(VIEW_ENV) BUILD=$(BUILD) MODE=shift CORNER=$* LIB_DIR=$(VIEW_LIBERTY) $(PIN) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	    flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_shift_$*.log 2>&1 || { rm -f $@; exit 1; }
 
 $(VIEWS)/fb_pin_order.txt: $(BUILD)/fb_pin_order.txt $(VIEWS)/$(TOP).lef
 	cp $< $@

@@ -20,7 +20,8 @@ proc fail {message} {
 # VIEWS
 set netlist $views/${top}_logic.v
 set spef $views/${top}_$corner.spef
-set sdc $views/$mode.sdc
+# The shift SDC is written once for each corner.
+set sdc [expr {$mode eq "shift" ? "$views/shift_$corner.sdc" : "$views/$mode.sdc"}]
 foreach path [list $netlist $spef $sdc $path_file] {
     if {![file exists $path]} { fail "missing $path" }
 }
