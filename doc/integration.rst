@@ -13,16 +13,16 @@ specification and the Deneb-DPD interface, and the floorplan is derived in
 Floorplan and power grid.
 
 The figures below come from run ``outline_r2``: the layout built in a fresh
-clone of commit 705e4d5, and its views, sign-off, own checks, view checks and
-chip checks in ``make signoff`` at commit d46273f on the same build. Its
-layout is release 1.0.3, which has the RTL, constraints and flow of release
-1.0 on an outline sized for a 52.0% starting utilization with the scan flops
-counted. Release 1.1.2 is the ECO of release 1.1 on this layout (Release
-1.1.2). The ID register reads as in releases 1.0 and 1.1, so software cannot
-tell the new layouts from the old ones. The outline and the signal pins are
-those of releases 1.0.2 and 1.1.1, but the supply pins moved with the bumps,
-so the views of earlier releases do not fit and the chip must take the new
-LEF.
+clone of commit 705e4d5, its sign-off and own checks in ``make signoff`` at
+commit d46273f, and its views, view checks and chip checks at commit cc7516c
+on the same build. Its layout is release 1.0.3, which has the RTL, constraints
+and flow of release 1.0 on an outline sized for a 52.0% starting utilization
+with the scan flops counted. Release 1.1.2 is the ECO of release 1.1 on this
+layout (Release 1.1.2). The ID register reads as in releases 1.0 and 1.1, so
+software cannot tell the new layouts from the old ones. The outline and the
+signal pins are those of releases 1.0.2 and 1.1.1, but the supply pins moved
+with the bumps, so the views of earlier releases do not fit and the chip must
+take the new LEF.
 
 Views
 -----
@@ -57,10 +57,10 @@ or its tool run fails, and then removes what it had written.
      - ``deneb_dpd_ss.spef``, ``deneb_dpd_ff.spef``, ``deneb_dpd_tt.spef``
      - final DEF, extracted once by OpenROAD with the kit's rules
    * - constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``func.sdc``, and ``shift_ss.sdc`` and ``shift_ff.sdc`` for shift
      - the committed SDC of each mode, read on the final DEF with the SS and
-       FF parasitics and every clock propagated, written out by OpenROAD's
-       ``write_sdc``
+       FF parasitics (shift: those of its corner) and every clock
+       propagated, written out by OpenROAD's ``write_sdc``
    * - feedback pin order
      - ``fb_pin_order.txt``
      - written by the floorplan stage, checked against the final pins
@@ -104,8 +104,8 @@ Notes on the views:
   for each exception, stay in ``constraints/``.
 - There is no model of shift mode. In shift, ``scan_en`` and ``scan_mode``
   are held at 1, and the chip times the chains flat from
-  ``deneb_dpd_logic.v``, the SPEF and ``shift.sdc``.
-- The hand-off ``shift.sdc`` holds ``scan_en`` at 1 on the SE pin of every
+  ``deneb_dpd_logic.v``, the SPEF and the shift SDC of the corner.
+- The hand-off shift SDCs hold ``scan_en`` at 1 on the SE pin of every
   scan flop (18,906), not at the port as ``constraints/shift.sdc`` does.
   Through buffers only, the port also drives the SE pins of the three
   ``ICGx1_ASAP7_75t_L`` clock gates (``u_cg_err_basis``, ``u_cg_qr``,
@@ -251,7 +251,9 @@ the reference pins are these:
    * - ``pclk``
      - ``u_apb.settle_q[6]$_DFFE_PP_/CLK``
    * - ``scan_clk`` (shift)
-     - ``u_back_sub.u_coef_tx.u_fifo.memory[1][37]$_DFFE_PP_/CLK``
+     - ``u_back_sub.u_coef_tx.u_fifo.memory[4][26]$_DFFE_PP_/CLK`` in
+       ``shift_ss.sdc``, ``u_capture.ref_pack_0_q[22]$_DFFE_PP_/CLK`` in
+       ``shift_ff.sdc``
 
 The view check below times each reference pin on the hand-off SPEF and holds
 its arrival to sign-off's mean register arrival of the clock within 2.0 ps.
@@ -277,14 +279,13 @@ On the views of run ``outline_r2``:
      - 94.12 / 53.60
      - 94.09 / 53.59
    * - ``scan_clk`` (shift)
-     - 257.77 / 155.52
+     - 258.28 / 155.07
      - 258.28 / 153.15
 
-The scan_clk pin is 2.37 ps from the mean at FF, past the check's 2.0 ps. No
-register of this layout lies nearer the mean at both corners. Sign-off times
-each corner alone and takes the register nearest the mean there, 0.01 ps from
-it at SS and 1.92 ps at FF, which one SDC for both corners cannot name. The
-item is open (Open items).
+No register of this layout lies within 2.0 ps of the scan_clk mean at both
+corners, so the shift SDC is written once for each corner, and each names the
+register that sign-off picks at that corner. The one at FF is 1.92 ps from the
+mean, the nearest there is.
 
 Port drivers and loads
 ----------------------
@@ -536,7 +537,7 @@ those of the chain file of run ``outline_r2``.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Falling-edge flops
 come first in each chain, next to ``scan_in``, so ``scan_in`` must be valid
-within the first 2 ns of the cycle. ``shift.sdc`` gives the scan inputs
+within the first 2 ns of the cycle. The shift SDCs give the scan inputs
 2.0 ns of input delay (0.5 ns minimum) and the scan outputs 2.0 ns of output
 delay. The kit's scan flops have only an inverted output, and each flop's
 scan input takes the previous flop's QN, so a bit changes polarity at every
@@ -578,11 +579,11 @@ figure, a line that the check cannot read and a session that did not finish
 are failures.
 
 On the views of run ``outline_r2``, whose three Liberty models hold 245 ports
-each, the check passes the arc check on all three and holds 102 of 103 timing
+each, the check passes the arc check on all three and holds 103 of 103 timing
 figures within 2.0 ps of sign-off (func SS setup, func FF hold, shift SS setup
-and shift FF hold). The one it fails is the scan_clk reference pin at FF (Port
-timing). Every other figure is within 0.62 ps of sign-off (0.81 ps on
-the ECO's views).
+and shift FF hold). The largest difference is the scan_clk reference pin at
+FF, 1.92 ps (Port timing). Every other figure is within 0.40 ps of sign-off
+(0.51 ps on the ECO's views, whose FF reference pin is 1.84 ps from the mean).
 
 Two choices in the views follow from this check:
 
@@ -791,14 +792,13 @@ The other clocks' reference pins, scan_clk's included, the lane windows and
 the transition limits of the models are unchanged, and the insertion of the
 other clocks moves by less than 1 ps.
 
-In release 1.1.2 the clk_core reference pin arrives at 272.21 ps at SS
-(272.10 in release 1.0.3) and the pclk one at 95.66 ps (94.12). The worst
-APB input setup at SS is 3,900.6 ps, into ``u_apb.pending_sel_q[0]``, and
-the worst functional hold at FF in sign-off is +9.6 ps on both layouts. On
-the ECO's views the view check fails one of 103 figures, the scan_clk
-reference pin at FF (2.26 ps from the mean), and passes the rest. The chip
-check passes them: 0 routing violations, 1,324 M7 crossings over each
-block, and 30 of 30 port figures within 2.26 ps of the view check.
+In release 1.1.2 the clk_core reference pin arrives at 272.21 ps at SS (272.10
+in release 1.0.3) and the pclk one at 95.66 ps (94.12). The worst APB input
+setup at SS is 3,900.6 ps, into ``u_apb.pending_sel_q[0]``, and the worst
+functional hold at FF in sign-off is +9.6 ps on both layouts. On the ECO's
+views the view check passes, 103 of 103 figures within 1.84 ps. The chip check
+passes them: 0 routing violations, 1,324 M7 crossings over each block, and 30
+of 30 port figures within 2.26 ps of the view check.
 
 Measured and estimated
 ----------------------
@@ -848,11 +848,6 @@ stay open for the chip, for both releases:
        the timer (below)
      - 18,906 scan flops (18,923 in release 1.1.2) and three clock gates on
        ``scan_en`` today
-   * - the scan_clk reference pin of the hand-off shift SDC is one register
-       for both corners, and no register lies within 2.0 ps of sign-off's
-       mean at both
-     - 2.37 ps above the mean at FF (2.26 ps in release 1.1.2), 0.51 ps
-       below it at SS; the view check fails on it
    * - peak power while the QR array folds is an estimate from register
        densities, with no glitch power in the gate-level figure
      - the own estimate against sign-off's workload average (Power pins and

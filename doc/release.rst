@@ -58,17 +58,18 @@ over. Each release's sign-off runs are made in a fresh clone of that commit.
      - SIGNOFF FAIL inside that ``make signoff``: 30 checks passed,
        ``mutants`` failed on its ``tool:`` row
    * - 1.0.3
-     - d46273f
+     - cc7516c
      - ``outline_r2``, release 1.0's RTL on the same outline with the new
        bump pattern (final DEF sha256 e5c36cfd)
      - FAIL at d46273f on the build of a fresh clone of 705e4d5, over both
        configurations: the ECO's ``tool:`` row and the view check of both
        sets of views (the scan_clk reference pin 2.37 ps from the mean at
-       FF, against 2.0 ps)
+       FF). On the views of cc7516c, which writes the shift SDC once for
+       each corner, the view and chip checks of both pass
      - SIGNOFF PASS, 30 checks with ``record``, inside that
        ``make signoff``
    * - 1.1.2
-     - d46273f
+     - cc7516c
      - ``outline_r2``, the release 1.1 ECO on the layout of 1.0.3
      - the same call
      - SIGNOFF FAIL inside that ``make signoff``: 30 checks passed,
@@ -87,18 +88,24 @@ column of each net. The M6, M8 and M9 straps moved with the bumps. The
 timing models now time the inputs of a gate that share a net one by one,
 as sign-off does: release 1.1.1's models had timed two ECO cells with
 joined inputs as switching together, and their APB input setup was
-10.39 ps more pessimistic than the flat view check.
+10.39 ps more pessimistic than the flat view check. The hand-off shift SDC
+is written once for each corner (``shift_ss.sdc``, ``shift_ff.sdc``), with
+the reference registers that sign-off picks at that corner, because no
+register of this layout lies within 2.0 ps of the scan_clk mean at both.
 
-For the chip, the supply pins of the LEF, the bump positions and the timing
-models change. The outline and the signal pins are those of releases 1.0.2
-and 1.1.1. The ID register reads 4450_4401 and 4450_4402 as before.
+For the chip, the supply pins of the LEF, the bump positions, the timing
+models and the shift SDC files change. The outline and the signal pins are
+those of releases 1.0.2 and 1.1.1. The ID register reads 4450_4401 and
+4450_4402 as before.
 
 Run ``outline_r2`` (``runs/outline_r2.rst``) built both layouts and their
 views in a fresh clone of 705e4d5, wrote the new figures to
 ``runs/signoff.csv`` in record runs of their own (d46273f), and ran ``make
-signoff`` with the release bars on that build at d46273f. Two later changes to
-the choice of the shift SDC's reference pins were tried on the same build and
-taken back (commit e0f86b6), so the views are those of d46273f.
+signoff`` with the release bars on that build at d46273f. Its view checks
+failed the scan_clk reference pin. Two changes to the choice of that pin were
+tried on the same build and taken back (e0f86b6), and commit cc7516c writes
+the shift SDC once for each corner; the views and their checks were made again
+on the same build from it.
 
 .. list-table::
    :header-rows: 1
@@ -119,22 +126,21 @@ taken back (commit e0f86b6), so the views are those of d46273f.
      - ten of ten; IR estimate VDD 2.50%, VSS 2.01% at 180.0 mW
      - ten of ten; IR estimate VDD 2.50%, VSS 2.01% at 180.0 mW; the
        gate-level bench with the ``fault`` run passes
-   * - view check
-     - FAIL, 102 of 103: the scan_clk reference pin 2.37 ps above
-       sign-off's mean at FF (2.0 ps allowed)
-     - FAIL, 102 of 103: the same pin 2.26 ps above the mean at FF
-   * - chip check
+   * - view check (views of cc7516c)
+     - PASS, 103 of 103 within 1.92 ps (in ``make signoff``, 102 of 103:
+       the scan_clk reference pin 2.37 ps from the mean at FF)
+     - PASS, 103 of 103 within 1.84 ps (in ``make signoff``, 102 of 103:
+       the same pin 2.26 ps from the mean at FF)
+   * - chip check (views of cc7516c)
      - PASS, 116 of 116 supply pins, 0 routing violations, 1,324 M7
        crossings over each instance, 30 of 30 port figures (largest
        difference 2.26 ps)
      - PASS, the same figures (largest difference 2.26 ps)
 
-No register of this layout lies within 2.0 ps of the scan_clk mean arrival at
-both corners, so the view check fails the shift SDC's reference pin (README,
-Status). Release 1.0.3 is signed off. Release 1.1.2 is not, for the same
-``tool:`` row as release 1.1: mutant 3 lies in ``u_qr``, which the patch does
-not touch, the release's run proves it equivalent in the same call, and by the
-RTL no input can show it. ``make eco-qr-parity`` stands in for it.
+Release 1.0.3 is signed off. Release 1.1.2 is not, for the same ``tool:`` row
+as release 1.1: mutant 3 lies in ``u_qr``, which the patch does not touch, the
+release's run proves it equivalent in the same call, and by the RTL no input
+can show it. ``make eco-qr-parity`` stands in for it.
 
 Releases 1.0.2 and 1.1.1
 ------------------------
@@ -362,7 +368,7 @@ notes) say how each view is read.
    * - parasitics of each corner
      - ``deneb_dpd_ss.spef``, ``deneb_dpd_tt.spef``, ``deneb_dpd_ff.spef``
    * - constraints of the functional and the shift mode, plain SDC
-     - ``func.sdc``, ``shift.sdc``
+     - ``func.sdc``, ``shift_ss.sdc``, ``shift_ff.sdc``
    * - feedback pin order
      - ``fb_pin_order.txt``, ``fb_pin_table.rst``
 
@@ -382,10 +388,6 @@ leaves undecided on the patched RTL, with ``make eco-qr-parity`` standing
 in, so release 1.1.2 is not signed off. These points stay open for both
 releases and are listed in the README and the integration notes:
 
-- the view check fails the scan_clk reference pin of the hand-off shift
-  SDC, 2.37 ps from sign-off's mean at FF (2.26 ps on release 1.1.2)
-  against 2.0 ps, because no register of the layout is nearer the mean at
-  both corners, so ``make signoff`` fails on it
 - six mutants survive the bench, with reasons read from the RTL and not
   proved (``tb/README.rst``)
 - the two-state simulator fault of ``runs/gatesim_trace.rst`` did not show

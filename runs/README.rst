@@ -178,8 +178,8 @@ reached, macros excluded.
        1.0.3 SIGNOFF PASS, 1.1.2 SIGNOFF FAIL on its ``tool:`` mutants row;
        own checks ten of ten on both layouts (IR estimate 2.50% on VDD);
        chip checks pass on both sets of views; view checks fail the scan_clk
-       reference pin at FF (2.37 ps, 2.0 allowed), and two trials of the
-       reference choice were taken back
+       reference pin at FF (2.37 ps, 2.0 allowed) until the shift SDC is
+       written once for each corner (cc7516c), after two trials taken back
      - +48.0 (sign-off, SS, both layouts)
      - 0
      - +9.6 (sign-off, FF, both layouts)
@@ -243,5 +243,6 @@ Records:
 - ``outline_r2.rst``: the bump pattern set by the R RAMs with seven rows,
   the own IR estimate from 3.09% to 2.50% on VDD, the timing models' joined
   inputs behind the chip check's 10.39 ps, the timing record on an R RAM
-  with two clocks, the hand-off SDC's scan_clk reference pin and the two
-  trials on it, and both release verdicts.
+  with two clocks, the hand-off SDC's scan_clk reference pin with the two
+  trials on it and the shift SDC of each corner, and both release
+  verdicts.

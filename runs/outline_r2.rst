@@ -214,18 +214,25 @@ With a different register on each line, OpenROAD's hold check at
 output delay of 0. Sign-off, with one register for both lines at FF, took the
 FF register. The SDC therefore cannot name a different register for each side
 without changing what the timer checks. Commit e0f86b6 took both fixes back,
-so the hand-off SDC and the view check are those of d46273f, and the view
-checks of ``make signoff`` stand: each set of views fails the scan_clk
-reference pin at FF. One hand-off SDC per corner, each with the registers that
-sign-off names at that corner, would mend it, and is not made. The views of
-the build were written again from e0f86b6 and checked again::
+and the view checks of the build then gave the results of ``make signoff``
+again (+2.37 and +2.26 ps at FF).
 
-   views-check      FAIL 1 of 103 timing figures off sign-off by more than 2.0 ps or missing, 0 Liberty faults; worst: shift FF hold scan_clk reference pin arrival +2.37 ps
-   eco-views-check  FAIL 1 of 103 timing figures off sign-off by more than 2.0 ps or missing, 0 Liberty faults; worst: shift FF hold scan_clk reference pin arrival +2.26 ps
+Commit cc7516c writes the hand-off shift SDC once for each corner,
+``shift_ss.sdc`` from a session with only the SS corner and ``shift_ff.sdc``
+with only FF, as sign-off times them, so each names the register that sign-off
+names at that corner. The view check reads the file of its session's corner,
+and the functional SDC stays one file, within 0.04 ps of the mean at both
+corners. On the same build::
 
-the same results as in ``make signoff``. Every other figure is within
-0.62 ps of sign-off (0.81 ps on the ECO's views). Each layout has a row in
-``signoff/pending`` for the miss.
+   views-check      PASS 103 timing figures within 2.0 ps of sign-off (largest difference 1.92 ps), Liberty models of 3 corners complete
+   eco-views-check  PASS 103 timing figures within 2.0 ps of sign-off (largest difference 1.84 ps), Liberty models of 3 corners complete
+   chip-check       PASS chip check: supply 116 of 116, 0 routing violations, M7 crossings 1324 and 1324, 30 port figures within +2.0 and -5.0 ps of the view check (largest difference 2.26 ps)
+   eco-chip-check   PASS chip check: supply 116 of 116, 0 routing violations, M7 crossings 1324 and 1324, 30 port figures within +2.0 and -5.0 ps of the view check (largest difference 2.26 ps)
+
+The largest difference is the FF reference pin itself, 1.92 ps, which is the
+nearest register to the mean at FF. Every other figure is within 0.40 ps of
+sign-off (0.51 ps on the ECO's views, whose FF pin is 1.84 ps from the mean), the shift port paths at SS included,
+which had been +0.6 ps with one register for both corners.
 
 The tool row, tried again
 -------------------------
@@ -241,14 +248,17 @@ CI
 
 ``.ci/run`` in a fresh clone of e0f86b6, from ``env -i`` with an empty
 ``HOME`` and ``CPUS=7-14`` (other runs held cores 0 to 6), passed 4 of 4
-in 684 s.
+in 684 s. ``.ci/run`` itself in a fresh clone of cc7516c, from ``env -i`` with an
+empty ``HOME``, passed 4 of 4 in 639 s.
 
 Not checked
 -----------
 
-- ``make signoff`` was run once, at d46273f. The commits after it add the
-  timing record fix, which the call does not run, and the hand-off SDC
-  trials that e0f86b6 takes back.
+- ``make signoff`` was run once, at d46273f. The commits after it change
+  only the hand-off SDC of shift mode and the view check's reading of it
+  (the trials that e0f86b6 takes back, and cc7516c), which sign-off does
+  not read. The views and the view and chip checks were made again on the
+  same build at cc7516c, not the whole call.
 - The OpenSTA reads of the views were not repeated on this layout. ``make
   chip-check-bad`` ran on the release views of e0f86b6: each of its three
   bad views failed as planted (``m7_covered``: 0 crossings routed;
